@@ -1,0 +1,598 @@
+Honiara-pss specification
+=========================
+
+The pass-shift stripe splitter takes one pattern stream from the rasterizer
+and turns it into eight beam-data streams, one for each exposure pass of the
+writer. Each pass resamples the pattern onto its own sub-pixel shifted grid,
+cuts it into stripes at its own row offset, and ramps the dose across the rows
+that two neighbouring stripes share. The block is built in ASAP7 at 1.1 GHz as
+eight identical hardened lane partitions (``pss_lane``, instances ``u_lane0``
+to ``u_lane7``) and a top level (``pss_top``) that holds the splitter, the link
+registers, the APB register file, the TAP and the MBIST controller.
+
+This document is the specification. The interface seen at the ports and
+registers is in the interface description, and the review findings with their
+tests are in the design review record.
+
+Data
+----
+
+A beat is 128 bits and holds sixteen 8-bit dose pixels. Pixel ``i`` of a beat
+is ``data[8*i+7:8*i]``, and pixel ``i`` of beat ``j`` is pixel ``16*j+i`` of
+its row. A row is 64 beats (1,024 pixels). A frame is ``FRAME_ROWS`` rows, and
+its first accepted beat is beat 0 of row 0.
+
+The output links use the same packing. Every link carries the rows of its own
+pass in input order, with the replayed overlap rows inserted as described under
+`Stripes and overlap`_.
+
+Resampling
+----------
+
+Lane ``k`` applies its fractions ``dx`` and ``dy`` (4 bits each, in 1/16
+pixel). Output pixel ``x`` of row ``y`` is computed from input pixels ``x`` and
+``x-1`` of rows ``y`` and ``y-1``. At the edge the first pixel repeats: for
+``x = 0`` pixel ``x-1`` is pixel 0, and for the first row of a frame row
+``y-1`` is row ``y`` itself. With ``a = p[y][x]``, ``b = p[y][x-1]``,
+``c = p[y-1][x]`` and ``d = p[y-1][x-1]``:
+
+.. code-block:: text
+
+   h_cur  = a*(16-dx) + b*dx                  0 .. 4080
+   h_prev = c*(16-dx) + d*dx
+   v      = h_cur*(16-dy) + h_prev*dy         0 .. 65280
+   r      = (v + 128) >> 8                    0 .. 255
+
+So ``dx = dy = 0`` passes the pattern unchanged. ``r`` never exceeds 255, and
+no saturation is needed.
+
+Stripes and overlap
+-------------------
+
+The stripe pitch ``P`` (1 to 4095 rows) and the overlap ``O`` (0 to 8 rows)
+are common to all lanes, and ``P`` must be at least ``O``. Lane ``k`` has a
+row offset ``offset[k]`` (0 to 4095). Its stripe boundaries are the rows
+``b = offset[k] + s*P`` for ``s = 0, 1, 2 ...`` with ``0 < b < FRAME_ROWS``.
+Rows before the first boundary form a partial first stripe, so every row of a
+frame belongs to a stripe of every lane.
+
+The ``O`` rows from a boundary on, ``b`` to ``b+O-1``, are the boundary's
+overlap rows. They end the stripe before the boundary with a falling ramp and
+open the stripe after it with the complementary rising share. The lane
+delivers each overlap row twice:
+
+1. Live, in input order, with the live share of its dose. At the same time the
+   lane stores the complement (the rounded dose minus the live share) in its
+   boundary buffer.
+2. After the last overlap row of the boundary, the lane replays the stored
+   rows, oldest first, each with its stored share.
+
+The replay point of a boundary is the last beat of row ``b+O-1``. Where the
+frame ends first (``b+O > FRAME_ROWS``), the replay point is the last beat of
+the frame and the lane replays the ``FRAME_ROWS - b`` rows that it captured.
+So every overlap row, cut short or not, is delivered in two shares that add up
+exactly to its dose. With ``O = 0`` there are no overlap rows and nothing is
+replayed.
+
+Overlap ramp
+~~~~~~~~~~~~
+
+Overlap row ``i`` of a boundary (``i = 0`` to ``O-1``) has the live weight
+``W(O, i)``, in 1/256:
+
+.. code-block:: text
+
+   W(O, i) = (256*(2*(O-i) - 1) + O) div (2*O)
+   live    = (r*W + 128) >> 8
+   stored  = r - live
+
+Rows that are not overlap rows are delivered with ``live = r``. The weights
+fall linearly from the first overlap row to the last, and the stored share
+rises correspondingly. For ``O = 8`` they are 240, 208, 176, 144, 112, 80, 48
+and 16, and for ``O = 1`` the single row has 128.
+
+Because the live share is formed from the rounded 8-bit dose and the stored
+share is the exact integer remainder, no rounding follows either share, and
+the two deliveries of a row always add up to ``r``.
+
+Replay and flow of a lane
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The splitter pauses the whole stream at every replay point of any lane, since
+all lanes receive the same beats in lockstep. The pause is decided on the
+clock edge that accepts the beat at the replay point: ``pix_ready`` falls on
+that same edge, so no accepted beat waits behind a replay. Every lane whose
+replay point it is replays after that beat, and the other lanes show no valid
+beat until the stream resumes. Lanes that share a replay point replay together
+in one pause.
+
+A replaying lane delivers its replay beats directly after the beat at the
+replay point, with no gap, and holds ``in_hold`` high from the cycle that beat
+enters its input register until its last replay beat has been captured by the
+merge register.
+
+When the splitter pauses, it records which lanes owe a replay. It resumes,
+that is issues and accepts beats again, only when, for four consecutive
+cycles:
+
+- every lane that owed a replay has shown ``in_hold`` high and then low;
+- every lane reports ``out_idle`` and none reports ``out_hold`` or ``in_hold``;
+- the splitter stage, the transport slices and the beam output slices of the
+  top are empty.
+
+The four cycles cover the registers between a lane and the splitter, so a beat
+that is passing from the top into a lane is never missed. The same rule ends a
+stop caused by backpressure (see `Flow control`_) and completes a frame.
+
+Long-run rate
+~~~~~~~~~~~~~
+
+While the stream flows, every link delivers one row every 64 cycles with no
+gap at row ends. A frame of ``F`` rows takes
+
+.. code-block:: text
+
+   T = 64*F + sum over distinct replay points (64*m + D) + G
+
+cycles, where ``m`` is the number of rows replayed at that point, ``D`` the
+drain from the pause to the resume, and ``G`` the gap between frames for the
+configuration snapshot. The long-run row rate of every link is ``F / T`` rows
+a cycle. The workload run prints ``T``, ``D`` and the rate it measured.
+
+Pipeline and latency
+--------------------
+
+A beat accepted on the pixel link at clock edge ``n`` is presented on every
+beam link during the cycle that ends with edge ``n+12``, and is taken at that
+edge when the link's ready is high. The latency of 12 cycles is identical on
+all eight links and holds for every beat accepted while no link applies
+backpressure.
+
+=====  ================================================  ================
+Stage  Register                                          Place
+=====  ================================================  ================
+1      Pixel input slice                                 top, west column
+2      Splitter: tag and pause decision                  top, west column
+3      Lane input register (broadcast transport)         lane, inner edge
+4      Line-buffer read, current beat held               lane
+5      Horizontal interpolation, both rows               lane
+6      Vertical interpolation                            lane
+7      Rounding to 8 bits                                lane
+8      Overlap ramp: live and stored share               lane
+9      Merge: boundary-bank read or live beat            lane, outer edge
+10     Lane output slice                                 lane, outer edge
+11     Transport slice                                   top, band
+12     Beam output slice                                 top, east column
+=====  ================================================  ================
+
+Rounding precedes the ramp so that the live and stored shares are integers and
+add up exactly. The merge register takes either the live share from stage 8 or
+a replay beat read from the boundary buffer. The macro read into it takes one
+cycle, from the macro's clock edge to the capture register.
+
+Lane tag
+~~~~~~~~
+
+The splitter sends a tag with every beat. Bits 0 to 6 are common to all lanes,
+and bits 7 to 14 are computed for each lane.
+
+=====  ===============  ==========================================================
+Bits   Field            Meaning
+=====  ===============  ==========================================================
+5:0    ``beat``         Beat index in the row, 0 to 63
+6      ``frame_top``    The beat belongs to row 0 of the frame
+7      ``overlap``      The row is an overlap row of this lane
+10:8   ``overlap_row``  Overlap row index ``i``: ramp weight and buffer slot
+11     ``replay``       This beat is a replay point of this lane
+14:12  ``replay_last``  Rows to replay minus one (``m-1``)
+=====  ===============  ==========================================================
+
+Flow control
+------------
+
+Every hop across a partition edge or a long top wire is a two-entry register
+slice whose ready output is a register, so no beat is dropped under any ready
+pattern.
+
+=========================  ==============================================================
+Hop                        Rule
+=========================  ==============================================================
+Pixel input slice          ``pix_ready`` is a register. The slice holds two beats.
+Splitter to lanes          No ready. The splitter stops issuing one cycle after any
+                           ``out_hold`` rises, from a registered OR of all eight.
+Lane input                 Input register plus one skid entry, which takes the one beat
+                           that arrives after the lane has stalled.
+Lane pipeline              Stalls through clock gates on a registered enable ``run``,
+                           raised one entry early for each register in its path, so the
+                           lane output slice takes every beat in flight.
+Lane output slice          Two entries. Its ready is ``!out_hold``.
+Transport slice            Two entries, registered ready; ``out_hold`` is its inverse.
+Beam output slice          Two entries, registered ready toward the transport slice.
+=========================  ==============================================================
+
+When a lane stalls, the boundary and line buffers are read again in every
+stalled cycle, so a capture register never depends on a macro output holding
+its value.
+
+Backpressure on one link would leave that link behind the others for good. So
+when any ``out_hold`` rises, the splitter stops issuing and accepting, and it
+resumes only by the rule under `Replay and flow of a lane`_, once every link has
+drained. All eight links then return to the same latency. Beats that were in
+flight when the backpressure began take longer than 12 cycles.
+
+Memories
+--------
+
+========================  =====================  ========  =====  ============================
+Use                       Macro                  Per lane  Total  Organisation
+========================  =====================  ========  =====  ============================
+Line buffer               ``fakeregfile_64x64``  2         16     Low and high 64 bits, beat j
+                                                                  at address j
+Boundary buffer           ``fakeram_256x64``     8         64     Two banks of two macro pairs
+========================  =====================  ========  =====  ============================
+
+Each macro stands behind a wrapper (``pss_sram_sp256x64``,
+``pss_sram_rf64x64``) that holds its BIST input mux and registers its BIST
+inputs.
+
+Line buffer
+~~~~~~~~~~~
+
+The line buffer holds the previous input row. A beat's address is read while
+the beat is in the lane input register and written one cycle later, while it
+is in stage 4, so a read and a write never meet on one address. The write mask
+is tied to write every bit.
+
+Boundary buffer
+~~~~~~~~~~~~~~~
+
+The buffer has two banks. Bank ``n`` holds macros ``4n`` to ``4n+3`` and holds
+the eight overlap rows of one boundary. Slot ``i`` (overlap row index), beat
+``j`` lies in macro pair ``j[0]`` of the bank (the pair's low macro holds bits
+63:0, its high macro bits 127:64), at address ``{i[2:0], j[5:1]}``. Captures
+go to the bank that was not replayed last, and the banks swap after every
+replay. After a lane reset bank 0 captures first.
+
+A capture only writes and a replay only reads. The two meet only at the
+replay point: the stored share of beat 63 is written to pair 1 in the same
+cycle as beat 0 of slot 0 is read from pair 0, so a single-port macro never
+sees two accesses in one cycle.
+
+Clocks, resets and modes
+------------------------
+
+=======  =======  ===============================  ===========================================
+Clock    Port     Period                           Domain
+=======  =======  ===============================  ===========================================
+clk      clk      909 ps (10 ns in scan shift)     Splitter, lanes, links, MBIST, snapshot
+pclk     pclk     10 ns                            APB register file
+tck      tck      40 ns                            TAP
+=======  =======  ===============================  ===========================================
+
+The three clocks are asynchronous to each other.
+
+=========  =======  =====  ======  =========================================================
+Mode       clk      pclk   tck     Case analysis
+=========  =======  =====  ======  =========================================================
+func       909 ps   10 ns  40 ns   ``test_mode`` = 0, ``scan_en`` = 0
+shift      10 ns    10 ns  40 ns   ``test_mode`` = 1, ``scan_en`` = 1
+capture    909 ps   10 ns  40 ns   ``test_mode`` = 1, ``scan_en`` = 0
+mbist      909 ps   10 ns  40 ns   ``test_mode`` = 0, ``scan_en`` = 0, BIST muxes selected
+=========  =======  =====  ======  =========================================================
+
+Resets
+~~~~~~
+
+``rst_n`` (core) and ``presetn`` (APB) each have a synchronizer of two
+non-scan flip-flops with an asynchronous reset, so the domain enters reset at
+once and leaves it on its own clock. In test mode the pin bypasses the
+synchronizer. Flip-flops behind a synchronizer use a synchronous reset,
+because ASAP7's scan flip-flops have none. ``pix_ready``, every beam valid and
+``apb_ready`` are gated by the synchronizer output, so they drop as soon as the
+reset asserts, and no port accepts a transfer while the logic behind it is in
+reset. The lanes take the core reset from the top's synchronizer.
+
+The TAP is not scanned, and ``trst_n`` resets its flip-flops directly, without
+a release synchronizer, because IEEE 1149.1 requires the TAP controller to
+follow TMS from the first rising edge of TCK after TRST is released. Hold TMS
+high while you release ``trst_n``, so that the controller stays in
+Test-Logic-Reset if the release falls near a TCK edge.
+
+A reset of one domain alone has this effect:
+
+==========  ============================================================================
+Reset       Effect
+==========  ============================================================================
+rst_n       The splitter, the lanes, the links, the MBIST controller and the core side of
+            both handshakes return to reset. Beats in flight are lost. The core's
+            snapshot is cleared, so ``pix_ready`` stays low until a new snapshot has
+            arrived, and the next accepted beat is beat 0 of row 0 of a new frame.
+            MBIST records are cleared and the MBIST state reads idle. APB registers
+            and the TAP are unchanged.
+presetn     The APB registers return to their reset values and ``apb_ready`` is low.
+            The core keeps its snapshot and the frame in progress runs to its end. No
+            new snapshot is taken until the APB domain has left reset, and the next one
+            carries the reset values, in which the splitter is disabled.
+trst_n      The TAP returns to Test-Logic-Reset with IDCODE selected. An MBIST run that
+            is waiting or running is aborted, and the macros return to the data path.
+            Streaming is unaffected.
+==========  ============================================================================
+
+Configuration snapshot
+~~~~~~~~~~~~~~~~~~~~~~
+
+Software writes the configuration over APB into holding registers. The core
+works from a snapshot, which it takes only while the splitter is idle: after
+its own reset, and after each frame has completed (its last beat accepted,
+every replay done, and every stage of the top and the lanes empty). A frame
+starts when a snapshot arrives with ``CTRL.enable`` set and no MBIST run is
+waiting. While the snapshot says disabled, the core requests a new one as soon
+as the last has arrived. So the configuration of a frame, and the ``cfg_*``
+inputs of the lanes, never change while a beat of a frame is in the block.
+
+The snapshot crosses from ``pclk`` to ``clk`` by a four-phase level handshake:
+
+1. The core raises ``snap_req`` and holds its status word stable.
+2. The APB side sees ``snap_req`` through a synchronizer, copies the holding
+   registers into a shadow register and the core's status word into
+   ``STATUS``, and raises ``snap_ack``.
+3. The core sees ``snap_ack`` through a synchronizer, copies the shadow into
+   its snapshot and lowers ``snap_req``.
+4. The APB side lowers ``snap_ack``, and the core waits until it sees it low.
+
+The shadow has no reset and changes only in step 2, so an APB reset in the
+middle of a handshake never gives the core a mixture of old and new values.
+A handshake takes about 50 core cycles.
+
+APB registers
+~~~~~~~~~~~~~
+
+Every access has zero wait states. A write that would make ``P`` less than
+``O``, or put a setting out of range, returns ``apb_slverr`` and changes
+nothing. So do writes to read-only registers and accesses to unused addresses,
+whose reads return 0. Addresses are byte addresses, and bits 1:0 must be 0.
+
+==========  ========  ====  ==================================  =========================
+Address     Name      Type  Fields                              Reset
+==========  ========  ====  ==================================  =========================
+0x000       ID        RO    31:0 block identifier               0x5053_0100
+0x004       CTRL      RW    0 enable                            0
+0x008       STATUS    RO    0 frame active, 1 MBIST busy,        0
+                            2 snapshot enabled,
+                            31:16 frames completed
+0x010       FRAME     RW    15:0 rows a frame (1 to 65535)      1024
+0x014       STRIPE    RW    11:0 ``P`` (1 to 4095),             P = 64, O = 0
+                            19:16 ``O`` (0 to 8)
+0x020+4k    LANEk     RW    11:0 ``offset[k]``, 19:16 ``dx``,    0
+                            27:24 ``dy``
+==========  ========  ====  ==================================  =========================
+
+``P`` and ``O`` share one register, so a single write changes both and the
+check sees the pair that will take effect. STATUS is updated at every snapshot
+handshake, which runs continuously while the splitter is idle and once at the
+start of each frame.
+
+Test
+----
+
+Scan
+~~~~
+
+Every core and APB flip-flop is a scan flip-flop. The TAP and the reset
+synchronizers are not. A lane has ``LANE_SCAN_CHAINS`` chains, each of at most
+440 flip-flops, which differ by at most 8 flip-flops and are ordered by
+placement. Lane chains run pin to pin, from a block ``scan_in`` pin through one
+lane to a block ``scan_out`` pin, with a lockup latch inside the lane at the
+chain's entry and at its exit. Top chains have a lockup latch at every change
+of clock, in either direction, and no chain is longer than 480 flip-flops.
+Block chain ``8*k + j`` is chain ``j`` of lane ``k``, and block chain
+``64 + t`` is top chain ``t``. Clock gates take ``test_mode`` on their
+test-enable pin.
+
+MBIST
+~~~~~
+
+Each lane has an MBIST engine beside its boundary macros. It tests all ten
+macros of the lane in parallel with the word-oriented 17N March described in
+the reference paper on failing-word logging (section on the application
+scenario), with the address order chosen here:
+
+========  =========  =======================
+Element   Order      Operations
+========  =========  =======================
+M0        up         w0
+M1        up         r0, w1, r1, w0, r0, w1
+M2        down       r1, w0, w1
+M3        up         r1, w0, w1, w0
+M4        down       r0, w1, w0
+========  =========  =======================
+
+The March runs first with the solid background (0 is all zeros) and then with
+the checkerboard background (0 at address ``a`` is ``0x5555_5555_5555_5555``
+for even ``a`` and ``0xAAAA_AAAA_AAAA_AAAA`` for odd ``a``). In both, 1 is the
+inverse of 0. Every operation takes one cycle. A 256-word macro takes
+17 x 256 x 2 = 8,704 operations, and a run ends within about 8,800 core
+cycles. The 64-word macros finish earlier.
+
+For each macro the engine keeps a record:
+
+======  =========  ==============================================================
+Bits    Field      Meaning
+======  =========  ==============================================================
+16      done       The macro's test ran to its end
+15      aborted    The run stopped before the macro's test ended
+14      fail       A read returned a wrong value
+13:6    address    Address of the first failing read
+5:0     bit        Lowest failing bit of that read
+======  =========  ==============================================================
+
+A record shows a pass only when ``done`` is set and ``fail`` is clear. Lane
+macro indices are 0 to 7 for the boundary macros (bank, pair, low then high)
+and 8 and 9 for the line buffer's low and high macros.
+
+The top's MBIST controller takes commands from the TAP. A start command clears
+every record at once and puts the controller in the waiting state, even if the
+run cannot begin yet. The controller then blocks new frames and starts the run
+when no frame is in progress and every stage is empty. During the run
+``pix_ready`` is low, every beam link is idle and the macros are connected to
+their engines. When every lane is done, the macros return to the data path.
+A start command while waiting or running is ignored.
+
+==========  ====  =================================================================
+State       Code  Meaning
+==========  ====  =================================================================
+idle        0     No start since the core's reset
+waiting     1     Start taken, records cleared, waiting for the frame to end
+running     2     Engines running
+done        3     Every engine finished; the records are final
+aborted     4     A TAP reset stopped the run; unfinished records show ``aborted``
+==========  ====  =================================================================
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. IDCODE is
+selected after reset. The block has no boundary-scan register, so SAMPLE and
+EXTEST select the bypass register.
+
+===========  ======  ========  ============================================================
+Instruction  Code    DR bits   Data register
+===========  ======  ========  ============================================================
+EXTEST       0000    1         Bypass
+SAMPLE       0001    1         Bypass
+IDCODE       0010    32        0x1505_3001 (version 1, part 0x5053, manufacturer field 0)
+MBIST_CMD    1000    8         7 start, 6:0 macro select (lane in 6:4, macro in 3:0)
+MBIST_RESULT 1001    48        Response, captured at Capture-DR
+BYPASS       1111    1         Bypass
+others               1         Bypass
+===========  ======  ========  ============================================================
+
+The instruction register captures 0001. The manufacturer field of IDCODE is
+left 0 for the chip's integrator to assign.
+
+Every Update-DR of MBIST_CMD sends one command to the core by a four-phase
+level handshake (``cmd_req`` on ``tck``, ``cmd_ack`` on ``clk``). The core
+takes the select, acts on the start bit, and returns a response, which the TAP
+holds for MBIST_RESULT. To read a record, shift a command with start 0 and the
+macro's select, spend at least 8 TCK cycles in Run-Test/Idle, then shift out
+MBIST_RESULT.
+
+======  ================================================================
+Bits    MBIST_RESULT field
+======  ================================================================
+2:0     Controller state
+9:3     Select that this response answers
+26:10   Record of the selected macro
+27      Every record passed (meaningful in state done)
+31:28   0
+47:32   Core cycles of the last run, from its start to done
+======  ================================================================
+
+Selects that name no macro (macro field above 9) return a record of zeros.
+
+Ports
+-----
+
+Top
+~~~
+
+=====================================  ===  ==========================================
+Port                                   Dir  Description
+=====================================  ===  ==========================================
+clk, rst_n                             in   Core clock, active-low core reset
+pix_valid, pix_data[127:0]             in   Pixel link from the rasterizer
+pix_ready                              out  Pixel link ready (registered)
+beamK_valid, beamK_data[127:0]         out  Beam link K, K = 0 to 7 (registered)
+beamK_ready                            in   Beam link K ready
+pclk, presetn                          in   APB clock and active-low reset
+apb_sel, apb_enable, apb_write         in   APB control
+apb_addr[11:0], apb_wdata[31:0]        in   APB address and write data
+apb_rdata[31:0], apb_ready,            out  APB read data, ready and error
+apb_slverr
+tck, tms, tdi, trst_n                  in   TAP
+tdo, tdo_en                            out  TAP data out and its enable
+test_mode, scan_en                     in   Test mode and scan enable
+scan_in[79:0]                          in   Scan inputs
+scan_out[79:0]                         out  Scan outputs
+=====================================  ===  ==========================================
+
+Lane
+~~~~
+
+=============================  ===  ======================================================
+Port                           Dir  Description
+=============================  ===  ======================================================
+clk, rst_n                     in   Core clock, synchronous active-low reset
+in_valid, in_data[127:0]       in   Broadcast beat
+in_tag[14:0]                   in   Lane tag
+in_hold                        out  Replay owed or running
+out_valid, out_data[127:0]     out  Output beat
+out_hold                       in   Transport slice full
+out_idle                       out  Lane holds no beat and owes no replay (registered)
+cfg_dx[3:0], cfg_dy[3:0]       in   Fractions of this pass
+cfg_overlap[3:0]               in   ``O``
+bist_clear                     in   Clear every record
+bist_run                       in   Connect macros to the engine and run; low aborts
+bist_sel[3:0]                  in   Macro whose record is shown
+bist_done                      out  Every macro's test has ended
+bist_record[16:0]              out  Record of the selected macro (registered)
+test_mode, scan_en             in   Test mode and scan enable
+scan_in[7:0], scan_out[7:0]    in   Scan chains of the lane (outputs tied low in RTL)
+=============================  ===  ======================================================
+
+Every lane input is registered inside the lane, and every lane output comes
+from a register.
+
+Floorplan
+---------
+
+The block is a rectangle of about 790 by 290 um. Lanes ``u_lane0`` to
+``u_lane3`` form the south row from west to east in orientation R0, and
+``u_lane4`` to ``u_lane7`` the north row in MX, so both rows turn their inner
+edge toward the middle channel. Every channel between lanes is at most 12 um.
+
+=================  ======  =================================================================
+Region             Width   Holds
+=================  ======  =================================================================
+West column        20 um   Pixel pins, pixel input slice, splitter
+Middle channel     12 um   Broadcast bus, ``in_hold`` returns, clock trunk to the lanes
+North band         25 um   Lane 4 to 7 outputs running east
+South band         30 um   Lane 0 to 3 outputs, APB, TAP, MBIST controller, scan, clock and
+                           reset pins
+East column        30 um   Transport and beam output slices, beam pins
+=================  ======  =================================================================
+
+M7 runs north to south. Every third M7 track over the whole block is reserved
+for the chip's beam-data return bus and is blocked in the layout. M8 and M9
+carry only the supply mesh, fed from bumps on a 50 um grid with VDD and VSS in
+a checkerboard.
+
+A lane is about 175 by 110 um. Its inner edge holds the ``in_*`` pins and the
+clock pin at its centre, and its outer edge the ``out_*`` pins. The side edges
+hold ``cfg_*``, ``bist_*`` and ``scan_*``. The eight boundary macros stand in a
+row along the outer edge, four on each side of a centre gap that holds the
+merge, the output slice and the MBIST engine. Macros face each other in pairs
+across a pin channel of about 5 um. The two line-buffer macros stand near the
+inner edge at the centre, so data runs from the inner edge to the outer edge.
+Lanes route on M1 to M6 and bring their supply pins out on M6.
+
+Budgets
+-------
+
+============================  =====================================================================
+Item                          Budget
+============================  =====================================================================
+Lane utilization              53% at RTL freeze (cells, taps and macros over the lane core)
+Lane ports                    Registered in the lane. The top's wire gets 60% of the period and the
+                              lane 40%.
+Boundary-bank read            218 ps clock to output plus 10% derate, wire, 2:1 mux, setup and 27 ps
+                              uncertainty within 909 ps
+Static IR drop                3% at 1.25 times peak power, which is 2.4% at peak: 1.8% in the top
+                              (bumps to lane pins) and 0.6% in the lane (pins to cells)
+Skew                          100 ps across the hierarchy
+Hold buffers                  Under 10% of cell area
+Vt                            LVT for flip-flops and the clock tree, SLVT on critical paths, at most
+                              35% of cells
+MBIST                         About 8,800 of the 20,000 core cycles allowed
+Throughput                    One row every 64 cycles on every link while the stream flows
+============================  =====================================================================
