@@ -1,0 +1,24 @@
+# Tool command lines
+
+# Hash the versions into every stamp, so that a new tool reruns its stages
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+ROUTER_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+SIM_VERSION := $(shell poppy --version 2>/dev/null | head -1)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
+
+# Synthesis: $(1) result folder; settings come from SYNTH_* in the environment
+synthesize = gatesyn --run-record $(1)/synth_run.json tools/synth.tcl 2>&1 | tee $(1)/synth.log
+
+# Equivalence reference from the RTL: $(1) top, $(2) output, $(3) sources, $(4) ports left out, $(5) libraries
+equiv_reference = gatesyn ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach port,$(4),--remove-port $(port)) \
+  -o $(2) $(3)
+
+# Router: $(1) stage script, $(2) log
+ROUTER_HOOK := tools/hooks/router.tcl
+route = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Equivalence check: $(1) work folder that holds the job
+equiv_check = cd $(1) && eqcheck --config job.yaml 2>&1 | tee check.log
+
+# Simulator: $(1) file list, $(2) top, $(3) seed
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
