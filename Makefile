@@ -1,0 +1,156 @@
+# Honiara-pss build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+THREADS ?= 8
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+PYTHON ?= python3
+STAMP := $(PYTHON) scripts/stamp.py
+
+include tools/tools.mk
+
+# Kit views
+KIT := $(BUILD)/kit
+MACROS := fakeram_256x64 fakeregfile_64x64
+KIT_MACRO_LIBS := $(foreach macro,$(MACROS),$(sort $(wildcard $(KIT_LIB_DIR)/$(macro)*.lib)))
+MACRO_LIBS := $(patsubst $(KIT_LIB_DIR)/%,$(KIT)/%,$(KIT_MACRO_LIBS))
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Slow corner cells: LVT for flops and clock cells, SLVT for critical paths
+SLOW_LIBS := $(foreach vt,LVT SLVT,$(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* DFFHQN*_SL
+
+# Level: lane
+lane_DESIGN := pss_lane
+lane_RTL ?= rtl/pss_pkg.sv $(sort $(wildcard rtl/pss_lane*.sv rtl/pss_sram_*.sv)) \
+  rtl/pss_clock_gate.sv rtl/pss_reg_slice.sv rtl/pss_sync.sv
+lane_RESET := rst_n
+lane_PACKAGE := rtl/pss_pkg.sv
+lane_SDC := constraints/pss_lane.sdc
+lane_FLOW := flow/lane
+lane_floorplan_SCRIPTS := flow/scan/swap.tcl
+lane_gplace_SCRIPTS := flow/scan/stitch.tcl
+lane_place_SCRIPTS :=
+lane_EQUIV_DROP := scan_out
+lane_EQUIV_CONSTANTS := scan_en=0
+
+.PHONY: all kit test ci clean-lane
+all: lane-place lane-equiv check-floorplan
+
+# Copy the macro Liberty files without their power groups
+kit: $(KIT)/macro_libs.stamp
+$(KIT)/macro_libs.stamp: FORCE
+	@$(STAMP) $@ --inputs scripts/macro_libs.py $(KIT_MACRO_LIBS) --outputs $(MACRO_LIBS) \
+	  -- $(PYTHON) scripts/macro_libs.py $(KIT) $(KIT_MACRO_LIBS)
+
+FLOW_COMMON := flow/common/open.tcl flow/common/save.tcl
+ROUTER_INPUTS = $(FLOW_COMMON) $(ROUTER_HOOK) $(LEFS) $(SLOW_LIBS) $(MACRO_LIBS)
+
+# Synthesize one level: $(1) level
+define synth_rules
+.PHONY: $(1)-synth
+$(1)-synth: $(BUILD)/$$($(1)_DESIGN)/synth.stamp
+$(BUILD)/$$($(1)_DESIGN)/synth.stamp: $(KIT)/macro_libs.stamp FORCE
+	@mkdir -p $(BUILD)/$$($(1)_DESIGN)/synth
+	@$$(STAMP) $$@ --inputs $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(SLOW_LIBS) $(MACRO_LIBS) \
+	  --vars "$(THREADS) $(DONT_USE) $$($(1)_RESET) $(SYNTH_VERSION)" \
+	  --outputs $(BUILD)/$$($(1)_DESIGN)/synth/$$($(1)_DESIGN).v \
+	  -- 'SYNTH_TOP=$$($(1)_DESIGN) SYNTH_RTL="$$($(1)_RTL)" SYNTH_LIBS="$(SLOW_LIBS)" \
+	     SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RESET=$$($(1)_RESET) \
+	     SYNTH_SDC=$$($(1)_SDC) \
+	     SYNTH_OUT=$(BUILD)/$$($(1)_DESIGN)/synth THREADS=$(THREADS) \
+	     $$(call synthesize,$(BUILD)/$$($(1)_DESIGN)/synth)'
+endef
+
+# Run one layout stage: $(1) level, $(2) stage, $(3) previous stage's stamp, $(4) its database or netlist
+define stage_rules
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$$($(1)_DESIGN)/$(2).stamp
+$(BUILD)/$$($(1)_DESIGN)/$(2).stamp: $(3) FORCE
+	@mkdir -p $(BUILD)/$$($(1)_DESIGN)/$(2)
+	@$$(STAMP) $$@ --inputs $(4) $$($(1)_SDC) $$($(1)_FLOW)/settings.tcl $$($(1)_FLOW)/$(2).tcl \
+	  $$($(1)_$(2)_SCRIPTS) $$(ROUTER_INPUTS) \
+	  --vars "$(THREADS) $(ROUTER_VERSION)" \
+	  --outputs $(BUILD)/$$($(1)_DESIGN)/$(2)/$$($(1)_DESIGN).odb $(BUILD)/$$($(1)_DESIGN)/$(2)/$$($(1)_DESIGN).def \
+	    $(BUILD)/$$($(1)_DESIGN)/$(2)/$$($(1)_DESIGN).v \
+	  -- 'FLOW_DESIGN=$$($(1)_DESIGN) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_LEFS="$(LEFS)" \
+	     FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_SDC=$$($(1)_SDC) FLOW_SETTINGS=$$($(1)_FLOW)/settings.tcl \
+	     FLOW_HOOK=$(ROUTER_HOOK) FLOW_REPORTS=$(BUILD)/$$($(1)_DESIGN)/$(2) \
+	     FLOW_OUT=$(BUILD)/$$($(1)_DESIGN)/$(2)/$$($(1)_DESIGN) \
+	     $$(if $$(filter %.odb,$(4)),FLOW_IN=$(4),FLOW_NETLIST=$(4)) \
+	     $$(call route,$$($(1)_FLOW)/$(2).tcl,$(BUILD)/$$($(1)_DESIGN)/$(2)/$(2).log)'
+endef
+
+# Prove a stage's netlist equal to the RTL: $(1) level, $(2) stage
+define equiv_rules
+.PHONY: $(1)-equiv-$(2)
+$(1)-equiv-$(2): $(BUILD)/$$($(1)_DESIGN)/equiv-$(2).stamp
+$(BUILD)/$$($(1)_DESIGN)/equiv-$(2).stamp: $(BUILD)/$$($(1)_DESIGN)/$(2).stamp FORCE
+	@$$(STAMP) $$@ --inputs $(BUILD)/$$($(1)_DESIGN)/$(2)/$$($(1)_DESIGN).v $$($(1)_RTL) \
+	  $(BUILD)/$$($(1)_DESIGN)/synth/stages/ladder.txt tools/equiv_prepare.py $(SLOW_LIBS) $(MACRO_LIBS) \
+	  --vars "$(THREADS) $(SYNTH_VERSION) $(EQUIV_VERSION) $$($(1)_EQUIV_DROP) $$($(1)_EQUIV_CONSTANTS)" \
+	  -- 'rm -rf $(BUILD)/$$($(1)_DESIGN)/equiv-$(2) && \
+	     $(PYTHON) tools/equiv_prepare.py --work $(BUILD)/$$($(1)_DESIGN)/equiv-$(2) --top $$($(1)_DESIGN) \
+	       --netlist $(BUILD)/$$($(1)_DESIGN)/$(2)/$$($(1)_DESIGN).v --hints $(BUILD)/$$($(1)_DESIGN)/synth/stages \
+	       --libs $(SLOW_LIBS) $(MACRO_LIBS) --clock clk --drop $$($(1)_EQUIV_DROP) --constant $$($(1)_EQUIV_CONSTANTS) \
+	       $$(if $$(filter-out floorplan,$(2)),--lockups) \
+	       --threads $(THREADS) && \
+	     $$(call equiv_reference,$$($(1)_DESIGN),$(BUILD)/$$($(1)_DESIGN)/equiv-$(2)/ref/$$($(1)_DESIGN).v,$$($(1)_RTL),$$($(1)_EQUIV_DROP),$(SLOW_LIBS) $(MACRO_LIBS)) && \
+	     $$(call equiv_check,$(BUILD)/$$($(1)_DESIGN)/equiv-$(2))'
+endef
+
+$(eval $(call synth_rules,lane))
+$(eval $(call stage_rules,lane,floorplan,$(BUILD)/pss_lane/synth.stamp,$(BUILD)/pss_lane/synth/pss_lane.v))
+$(eval $(call stage_rules,lane,gplace,$(BUILD)/pss_lane/floorplan.stamp,$(BUILD)/pss_lane/floorplan/pss_lane.odb))
+$(eval $(call stage_rules,lane,place,$(BUILD)/pss_lane/gplace.stamp,$(BUILD)/pss_lane/gplace/pss_lane.odb))
+$(eval $(call equiv_rules,lane,gplace))
+$(eval $(call equiv_rules,lane,place))
+
+.PHONY: lane-equiv
+lane-equiv: lane-equiv-place
+
+# Check the floorplan and scan chains of a placed lane
+FLOOR_CHECK = FLOOR_LEFS="$(LEFS)" FLOOR_SETTINGS=flow/lane/settings.tcl FLOOR_PACKAGE=$(lane_PACKAGE) \
+  FLOOR_LIMITS=signoff/pss_lane.limits.toml openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+define check_rules
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(BUILD)/pss_lane/$(1).stamp
+	FLOOR_DEF=$(BUILD)/pss_lane/floorplan/pss_lane.def FLOOR_SCOPE=floorplan $$(FLOOR_CHECK)
+	FLOOR_DEF=$(BUILD)/pss_lane/$(1)/pss_lane.def FLOOR_SCOPE=placed $$(FLOOR_CHECK)
+endef
+$(eval $(call check_rules,gplace))
+$(eval $(call check_rules,place))
+
+.PHONY: check-floorplan
+check-floorplan: check-floorplan-place
+
+# Run continuous integration: the lane through global placement
+ci: lane-gplace lane-equiv-gplace check-floorplan-gplace
+
+# Hold the placed lane's constraints and taps to sign-off early
+.PHONY: lane-early
+lane-early: lane-gplace
+	signoff run signoff/pss_lane.toml --early $(BUILD)/pss_lane/gplace/pss_lane.def
+
+# Test the project's own scripts
+test: kit lane-gplace
+	$(PYTHON) tests/test_macro_libs.py --kit $(KIT_LIB_DIR) $(MACRO_LIBS)
+	bash tests/test_stamp.sh
+	bash tests/test_check_floorplan.sh
+
+clean-lane:
+	rm -rf $(BUILD)/pss_lane
+
+# The top level adds its own rules here
+-include flow/top/top.mk
+
+.PHONY: FORCE
+FORCE:
