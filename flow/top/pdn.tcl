@@ -1,0 +1,113 @@
+# Top power grid
+
+source flow/common/open.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M8 and M9 carry nothing but this mesh, so their straps are as wide as the spacing rules allow at a 5 um
+# pair pitch, ten pairs to a bump pitch. The M7 straps are single wires on the two free tracks between
+# reserved ones, one pair every 20 track triples, and join the cell rails through via stacks from M2.
+# pdngen measures the offset to the first strap's centre, and the first strap (VSS) goes on the first free
+# track.
+set reserved_metal [$tech findLayer $reserved_layer]
+set first_free [lindex [[$block findTrackGrid $reserved_metal] getGridX] 1]
+set m7_offset [expr {double($first_free - [[$block getCoreArea] xMin]) / $dbu}]
+define_pdn_grid -name top -voltage_domains CORE -starts_with GROUND -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing -pitch $strap_m7_pitch \
+  -offset $m7_offset
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $mesh_cut_pitch
+
+# Lane grid
+# Each lane's M6 straps are its supply pins. The M7 straps of the core grid cross them, and a via at each
+# crossing is all that a lane needs.
+define_pdn_grid -macro -cells $lane_master_name -name lanes -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $lane_cut_pitch
+
+# Lift the reserved tracks while the grid is built
+# pdngen judges each via's M7 pad on its own, as a short wire with end-of-line rules, and would refuse every
+# via next to a reserved track. On the strap the pad merges into the wire, which keeps the plain spacing, as
+# the check below proves. So the obstructions are taken off for pdngen and put back as they were.
+set reserved_boxes {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $reserved_metal} {
+    lappend reserved_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+pdngen
+foreach box $reserved_boxes {
+  odb::dbObstruction_create $block $reserved_metal {*}$box
+}
+
+# Check the reserved tracks
+# No M7 supply shape, via pads included, may come within a spacing of a reserved track.
+set reserved_x [lsort -integer [lmap box $reserved_boxes {expr {([lindex $box 0] + [lindex $box 2]) / 2}}]]
+set reach [expr {[$reserved_metal getWidth] / 2 + [$reserved_metal getSpacing]}]
+
+# Find whether a span comes near a reserved track
+proc near_reserved {low high} {
+  global reserved_x reach
+  set first 0
+  set last [expr {[llength $reserved_x] - 1}]
+  while {$first < $last} {
+    set middle [expr {($first + $last) / 2}]
+    if {[lindex $reserved_x $middle] + $reach <= $low} {
+      set first [expr {$middle + 1}]
+    } else {
+      set last $middle
+    }
+  }
+  set x [lindex $reserved_x $first]
+  return [expr {$x - $reach < $high && $low < $x + $reach}]
+}
+
+set clashes 0
+set checked 0
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      set spans {}
+      if {[$box isVia]} {
+        foreach shape [$box getViaBoxes] {
+          if {[$shape getTechLayer] eq $reserved_metal} {
+            lappend spans [list [$shape xMin] [$shape xMax]]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $reserved_metal} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+      foreach span $spans {
+        incr checked
+        if {[near_reserved {*}$span]} {
+          incr clashes
+        }
+      }
+    }
+  }
+}
+if {$clashes} {
+  error "pdn: $clashes of $checked $reserved_layer supply shapes come within a spacing of a reserved track"
+}
+puts "pdn: $checked $reserved_layer supply shapes keep clear of the [llength $reserved_x] reserved tracks"
+
+source flow/top/bumps.tcl
+
+source flow/common/save.tcl

@@ -1,0 +1,56 @@
+# Top layout settings
+
+# Libraries
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set lane_master_name pss_lane
+
+# Floorplan
+# Region widths around the lanes, in um. The outline follows from them and the lane's abstract.
+set west_column 20.0
+set east_column 30.0
+set south_band 30.0
+set north_band 25.0
+set channel_max 12.0
+set lane_x_grid 0.576
+set lane_y_grid 0.048
+set macro_halo 2.0
+set tap_distance 25
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pixel_pin_span 120.0
+set link_pin_span 14.0
+set link_pin_margin 1.0
+
+# Chip return bus over every third M7 track
+set reserved_layer M7
+set reserved_every 3
+
+# Power grid
+set rail_width 0.018
+set strap_m7_width 0.032
+set strap_m7_spacing 0.032
+set strap_m7_pitch 3.84
+set mesh_width 1.5
+set mesh_spacing 1.0
+set mesh_pitch 5.0
+set mesh_offset 1.0
+set lane_cut_pitch 0.078
+set mesh_cut_pitch 0.114
+
+# Bumps
+set bump_pitch 50.0
+set bump_pad 20.0
+set bump_point_step 5.0
+set supply_volts 0.70
+
+# Routing
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+
+# Placement
+set place_density 0.60
+set max_wire_length 160
