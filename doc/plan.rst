@@ -111,18 +111,23 @@ replay point, with no gap, and holds ``in_hold`` high from the cycle that beat
 enters its input register until its last replay beat has been captured by the
 merge register.
 
-When the splitter pauses, it records which lanes owe a replay. It resumes,
-that is issues and accepts beats again, only when, for four consecutive
-cycles:
+When the splitter pauses, it records which lanes owe a replay. Two
+conditions then govern the restart, each of which must hold for four
+consecutive cycles on registered views of the lane signals:
 
-- every lane that owed a replay has shown ``in_hold`` high and then low;
-- every lane reports ``out_idle`` and none reports ``out_hold`` or ``in_hold``;
-- the splitter stage, the transport slices and the beam output slices of the
-  top are empty.
+- Drained: every lane reports ``out_idle``, none reports ``out_hold`` or
+  ``in_hold``, and the splitter register, the transport slices and the beam
+  output slices of the top are empty.
+- Replayed: drained, every lane that owed a replay has shown ``in_hold`` high
+  and then low, and the pixel input slice is empty.
 
+After a stop for backpressure, issuing resumes once the block is drained.
+Accepting resumes, and a frame completes, only once it has also replayed.
+The split matters when backpressure stops the splitter while the beat at a
+replay point still waits in the pixel input slice: that beat must be issued
+before any lane can show its replay, so a single rule would never be met.
 The four cycles cover the registers between a lane and the splitter, so a beat
-that is passing from the top into a lane is never missed. The same rule ends a
-stop caused by backpressure (see `Flow control`_) and completes a frame.
+that is passing from the top into a lane is never missed.
 
 Long-run rate
 ~~~~~~~~~~~~~
@@ -135,8 +140,11 @@ gap at row ends. A frame of ``F`` rows takes
    T = 64*F + sum over distinct replay points (64*m + D) + G
 
 cycles, where ``m`` is the number of rows replayed at that point, ``D`` the
-drain from the pause to the resume, and ``G`` the gap between frames for the
-configuration snapshot. The long-run row rate of every link is ``F / T`` rows
+drain from the pause to the resume (18 cycles: the last replay beat leaves the
+beam output slice 12 cycles after the merge, its empty flag takes two
+registers to reach the splitter, and four drained cycles are required), and
+``G`` the gap between frames (45 to 55 cycles: the drain and the snapshot
+handshake, whose length depends on the phase of ``pclk``). The long-run row rate of every link is ``F / T`` rows
 a cycle. The workload run prints ``T``, ``D`` and the rate it measured.
 
 Pipeline and latency
@@ -186,6 +194,9 @@ Bits   Field            Meaning
 11     ``replay``       This beat is a replay point of this lane
 14:12  ``replay_last``  Rows to replay minus one (``m-1``)
 =====  ===============  ==========================================================
+
+``overlap_row`` is 0 on rows that are not overlap rows, and ``replay_last`` is
+0 on beats that are not replay points.
 
 Flow control
 ------------
@@ -357,8 +368,9 @@ Address     Name      Type  Fields                              Reset
 ==========  ========  ====  ==================================  =========================
 0x000       ID        RO    31:0 block identifier               0x5053_0100
 0x004       CTRL      RW    0 enable                            0
-0x008       STATUS    RO    0 frame active, 1 MBIST busy,        0
-                            2 snapshot enabled,
+0x008       STATUS    RO    0 this snapshot starts a frame,     0
+                            1 MBIST waiting or running,
+                            2 ``CTRL.enable`` in this snapshot,
                             31:16 frames completed
 0x010       FRAME     RW    15:0 rows a frame (1 to 65535)      1024
 0x014       STRIPE    RW    11:0 ``P`` (1 to 4095),             P = 64, O = 0
@@ -368,9 +380,10 @@ Address     Name      Type  Fields                              Reset
 ==========  ========  ====  ==================================  =========================
 
 ``P`` and ``O`` share one register, so a single write changes both and the
-check sees the pair that will take effect. STATUS is updated at every snapshot
+check sees the pair that will take effect. Reserved bits are ignored on write
+and read as 0. STATUS is the core's status word of the last snapshot
 handshake, which runs continuously while the splitter is idle and once at the
-start of each frame.
+start of each frame, so it describes the moment of that handshake.
 
 Test
 ----
@@ -385,8 +398,9 @@ placement. Lane chains run pin to pin, from a block ``scan_in`` pin through one
 lane to a block ``scan_out`` pin, with a lockup latch inside the lane at the
 chain's entry and at its exit. Top chains have a lockup latch at every change
 of clock, in either direction, and no chain is longer than 480 flip-flops.
-Block chain ``8*k + j`` is chain ``j`` of lane ``k``, and block chain
-``64 + t`` is top chain ``t``. Clock gates take ``test_mode`` on their
+A lane of 3,669 flip-flops needs nine chains (``LANE_SCAN_CHAINS`` = 9, 407 or
+408 flip-flops each), so the block has 88 chains. Block chain ``9*k + j`` is
+chain ``j`` of lane ``k``, and block chain ``72 + t`` is top chain ``t``. Clock gates take ``test_mode`` on their
 test-enable pin.
 
 MBIST
@@ -411,8 +425,11 @@ The March runs first with the solid background (0 is all zeros) and then with
 the checkerboard background (0 at address ``a`` is ``0x5555_5555_5555_5555``
 for even ``a`` and ``0xAAAA_AAAA_AAAA_AAAA`` for odd ``a``). In both, 1 is the
 inverse of 0. Every operation takes one cycle. A 256-word macro takes
-17 x 256 x 2 = 8,704 operations, and a run ends within about 8,800 core
-cycles. The 64-word macros finish earlier.
+17 x 256 x 2 = 8,704 operations, and with the pipeline through the wrapper's
+BIST register, the macro and the compare a run takes 8,715 core cycles from
+the controller's start to the last lane's done. The 64-word macros finish
+after 2,176 operations. The line buffer's write mask bit is 1 to write its bit
+and is tied to all ones.
 
 For each macro the engine keeps a record:
 
@@ -433,10 +450,14 @@ and 8 and 9 for the line buffer's low and high macros.
 The top's MBIST controller takes commands from the TAP. A start command clears
 every record at once and puts the controller in the waiting state, even if the
 run cannot begin yet. The controller then blocks new frames and starts the run
-when no frame is in progress and every stage is empty. During the run
-``pix_ready`` is low, every beam link is idle and the macros are connected to
-their engines. When every lane is done, the macros return to the data path.
-A start command while waiting or running is ignored.
+when no frame is in progress and every stage is empty, at least 8 cycles
+after the command. During the run ``pix_ready`` is low, every beam link is
+idle and the macros are connected to their engines. When every lane is done,
+the macros return to the data path, and the controller steps through the ten
+records of every lane (about 80 cycles) to form the all-pass flag while the
+state still reads running. A start command while waiting or running is
+ignored. If ``bist_run`` falls in the last two cycles of a lane's run, that
+lane's records show done and none shows aborted.
 
 ==========  ====  =================================================================
 State       Code  Meaning
@@ -472,8 +493,10 @@ left 0 for the chip's integrator to assign.
 
 Every Update-DR of MBIST_CMD sends one command to the core by a four-phase
 level handshake (``cmd_req`` on ``tck``, ``cmd_ack`` on ``clk``). The core
-takes the select, acts on the start bit, and returns a response, which the TAP
-holds for MBIST_RESULT. To read a record, shift a command with start 0 and the
+takes the select, acts on the start bit, and returns a response 8 cycles
+later, which the TAP holds for MBIST_RESULT. A command shifted in while the
+previous handshake is still busy is dropped. MBIST_CMD captures 0 at
+Capture-DR, and the held response reads 0 after ``trst_n``. To read a record, shift a command with start 0 and the
 macro's select, spend at least 8 TCK cycles in Run-Test/Idle, then shift out
 MBIST_RESULT.
 
@@ -512,8 +535,8 @@ apb_slverr
 tck, tms, tdi, trst_n                  in   TAP
 tdo, tdo_en                            out  TAP data out and its enable
 test_mode, scan_en                     in   Test mode and scan enable
-scan_in[79:0]                          in   Scan inputs
-scan_out[79:0]                         out  Scan outputs
+scan_in[87:0]                          in   Scan inputs
+scan_out[87:0]                         out  Scan outputs
 =====================================  ===  ==========================================
 
 Lane
@@ -537,7 +560,7 @@ bist_sel[3:0]                  in   Macro whose record is shown
 bist_done                      out  Every macro's test has ended
 bist_record[16:0]              out  Record of the selected macro (registered)
 test_mode, scan_en             in   Test mode and scan enable
-scan_in[7:0], scan_out[7:0]    in   Scan chains of the lane (outputs tied low in RTL)
+scan_in[8:0], scan_out[8:0]    in   Scan chains of the lane (outputs tied low in RTL)
 =============================  ===  ======================================================
 
 Every lane input is registered inside the lane, and every lane output comes
@@ -554,13 +577,19 @@ edge toward the middle channel. Every channel between lanes is at most 12 um.
 =================  ======  =================================================================
 Region             Width   Holds
 =================  ======  =================================================================
-West column        20 um   Pixel pins, pixel input slice, splitter
-Middle channel     12 um   Broadcast bus, ``in_hold`` returns, clock trunk to the lanes
-North band         25 um   Lane 4 to 7 outputs running east
-South band         30 um   Lane 0 to 3 outputs, APB, TAP, MBIST controller, scan, clock and
-                           reset pins
-East column        30 um   Transport and beam output slices, beam pins
+West column        20 um   Pixel pins, pixel input slice, splitter counters
+Middle channel     12 um   Splitter issue register near its west end, broadcast bus,
+                           ``in_hold`` returns, clock trunk to the lanes
+North band         25 um   Lane 4 to 7 outputs running east, their transport slices
+South band         30 um   Lane 0 to 3 outputs and transport slices, APB, TAP, MBIST
+                           controller, scan, clock and reset pins
+East column        30 um   Beam output slices, beam pins
 =================  ======  =================================================================
+
+The splitter's issue register drives the broadcast to all eight lanes. Held
+in the west column, its wires to lanes 3 and 7 missed the top's 60% share of
+the period by about 130 ps, so the register is placed near the west end of
+the middle channel, where the wires to the farthest lanes are shortest.
 
 M7 runs north to south. Every third M7 track over the whole block is reserved
 for the chip's beam-data return bus and is blocked in the layout. M8 and M9
@@ -584,7 +613,9 @@ Item                          Budget
 ============================  =====================================================================
 Lane utilization              53% at RTL freeze (cells, taps and macros over the lane core)
 Lane ports                    Registered in the lane. The top's wire gets 60% of the period and the
-                              lane 40%.
+                              lane 40%. Scan ports meet lockup latches that close on the falling
+                              edge, so they split half the shift period 60/40 (30% outside, 20%
+                              inside).
 Boundary-bank read            218 ps clock to output plus 10% derate, wire, 2:1 mux, setup and 27 ps
                               uncertainty within 909 ps
 Static IR drop                3% at 1.25 times peak power, which is 2.4% at peak: 1.8% in the top

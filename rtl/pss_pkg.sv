@@ -46,7 +46,7 @@ package pss_pkg;
   localparam int RECORD_BIT_LSB = 0;
 
   // Scan chains
-  localparam int LANE_SCAN_CHAINS = 8;
+  localparam int LANE_SCAN_CHAINS = 9;
   localparam int TOP_SCAN_CHAINS  = 16;
   localparam int SCAN_CHAINS      = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

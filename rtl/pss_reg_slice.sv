@@ -41,15 +41,16 @@ module pss_reg_slice #(
     end
   end
 
+  // Load data whenever an entry is free, so that in_valid drives no enable
   always_ff @(posedge clk) begin
     if (main_free) begin
       if (skid_valid) begin
         main_data <= skid_data;
-      end else if (take) begin
+      end else begin
         main_data <= in_data;
       end
     end
-    if (!main_free && take) begin
+    if (!main_free && !skid_valid) begin
       skid_data <= in_data;
     end
   end
