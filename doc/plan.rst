@@ -17,7 +17,12 @@ tests are in the design review record.
 Data
 ----
 
-A beat is 128 bits and holds sixteen 8-bit dose pixels. Pixel ``i`` of a beat
+A beat is 128 bits and holds sixteen 8-bit dose pixels, and the lane
+resamples a whole beat a cycle (``RESAMPLER_COLUMNS`` = 16). The plan allowed
+8 columns as well, to come near 26,000 instances a lane. The first synthesis
+gave 19,148 cells a lane at 16 columns, so halving the resampler would only
+move the lane further from that size and halve its row rate; 8 columns are
+not built. Pixel ``i`` of a beat
 is ``data[8*i+7:8*i]``, and pixel ``i`` of beat ``j`` is pixel ``16*j+i`` of
 its row. A row is 64 beats (1,024 pixels). A frame is ``FRAME_ROWS`` rows, and
 its first accepted beat is beat 0 of row 0.
@@ -213,10 +218,11 @@ Splitter to lanes          No ready. The splitter stops issuing one cycle after 
                            ``out_hold`` rises, from a registered OR of all eight.
 Lane input                 Input register plus one skid entry, which takes the one beat
                            that arrives after the lane has stalled.
-Lane pipeline              Stalls through clock gates on a registered enable ``run``,
-                           raised one entry early for each register in its path, so the
-                           lane output slice takes every beat in flight.
-Lane output slice          Two entries. Its ready is ``!out_hold``.
+Lane pipeline              Stalls through clock gates on the enable ``run``, which is the
+                           output slice's registered ready, so the slice takes every beat
+                           in flight.
+Lane output slice          Two entries. Its ready is ``!out_hold``, taken straight from the
+                           port.
 Transport slice            Two entries, registered ready; ``out_hold`` is its inverse.
 Beam output slice          Two entries, registered ready toward the transport slice.
 =========================  ==============================================================
@@ -224,6 +230,13 @@ Beam output slice          Two entries, registered ready toward the transport sl
 When a lane stalls, the boundary and line buffers are read again in every
 stalled cycle, so a capture register never depends on a macro output holding
 its value.
+
+``out_hold`` is the one lane input that is not registered in the lane. It
+comes from the transport slice's registered ready and drives the lane output
+slice directly, because one more register on it would let the transport
+slice overflow. It fans out to about 130 flip-flops within the lane's 40% of
+the period. A beat spends 7 cycles in the lane, from the input register to
+the output slice.
 
 Backpressure on one link would leave that link behind the others for good. So
 when any ``out_hold`` rises, the splitter stops issuing and accepting, and it

@@ -10,7 +10,7 @@ package pss_pkg;
   localparam int BEAT_INDEX_BITS = 6;
   localparam int LANES          = 8;
 
-  // Resampler width, 16 or 8 columns a cycle
+  // Resampler width: the lane resamples a whole beat a cycle
   localparam int RESAMPLER_COLUMNS = 16;
 
   // Stripe settings
