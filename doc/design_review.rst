@@ -1,0 +1,188 @@
+Design review record
+====================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan alone. Each row
+gives the failing case they showed, its severity, the fix now in the
+specification (or the reason for none), and the bench run or flow run that
+covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - serious
+     - Beats accepted just after the last beat before a boundary wait out the
+       whole replay pause, about 524 cycles at O = 8 against 14.
+     - The pause is decided on the edge that accepts the beat at the replay
+       point, and ``pix_ready`` falls on that edge.
+     - Latency assertion in every run; ``test=workload`` (O = 8, eight
+       distinct offsets).
+   * - DR-02
+     - serious
+     - A one-cycle drop of ``beam3_ready`` at O = 0 leaves link 3 one beat
+       behind the others for good.
+     - After any backpressure the splitter resumes only when every lane and
+       every link slice is empty.
+     - ``test=backpressure``: single-cycle and long drops, same-cycle check on
+       all eight links afterwards.
+   * - DR-03
+     - serious
+     - A replay that meets backpressure runs past a fixed pause, and live
+       beats reach the merge while replay beats remain.
+     - The replaying lane holds ``in_hold`` until its last replay beat has
+       passed the merge; the splitter waits for it.
+     - ``test=backpressure``: ready held low during a lane's replay.
+   * - DR-04
+     - serious
+     - A two-entry skid shorter than the registered ready loop loses two or
+       three beats when a link's ready is held low.
+     - Every hop is a two-entry slice with a registered ready; the lane stall
+       enable is raised one entry early for each register in its path.
+     - ``test=backpressure``: held low for 1,000 cycles, toggled every cycle,
+       random.
+   * - DR-05
+     - serious
+     - A scan flop as the reset synchronizer's second stage keeps the
+       handshake outputs high for two edges after reset asserts.
+     - Two non-scan flops with an asynchronous reset, bypassed in test mode;
+       the handshake outputs are gated by the synchronizer output.
+     - ``test=resets``: each reset alone in mid-traffic, access in the first
+       cycle after each.
+   * - DR-06
+     - serious
+     - A toggle-qualified configuration makes a core reset depend on the
+       parity of earlier APB writes; an APB reset loads defaults mid-stripe.
+     - Level request and acknowledge; snapshot only while the splitter is
+       idle; none while APB is in reset.
+     - ``test=resets``: core reset after odd and even write counts, APB reset
+       in mid-frame.
+   * - DR-07
+     - serious
+     - Writing O while a lane streams its overlap loses the replay; writing P
+       before O leaves P < O for some cycles.
+     - Settings take effect only at a frame start; P and O share one
+       register; a write giving P < O or a setting out of range returns
+       ``apb_slverr``.
+     - ``test=config``.
+   * - DR-08
+     - serious
+     - MBIST started during streaming overwrites the buffers; a TAP reset
+       leaves a run without an owner; an early read shows a pass.
+     - Start only while no frame is in progress and every stage is empty;
+       links idle during a run; ``trst_n`` aborts; records carry done and
+       aborted.
+     - ``test=mbist``: start while streaming, TAP reset mid-run, early read,
+       injected faults.
+   * - DR-09
+     - serious
+     - With eight distinct offsets no lane delivers a row every 64 cycles over
+       a whole stripe.
+     - None. A lane that stored the stream during another lane's replay would
+       break the fixed latency. The rate holds while the stream flows, and the
+       specification states the long-run rate.
+     - ``test=workload`` prints ``row_cycles`` and the long-run rate.
+   * - DR-10
+     - serious
+     - With a checkerboard bump map the top's 1.8% share may not be reachable.
+     - Dense M8 and M9 mesh; grid-only IR trial before RTL freeze.
+     - Grid-only IR trial in the runs record, then sign-off ``ir`` at both
+       levels.
+   * - DR-11
+     - serious
+     - The kit's macro Liberty charges energy on every clock edge on top of
+       the required macro power.
+     - The flow and sign-off read copies without power groups, made at build
+       time.
+     - Macro Liberty copy test; sign-off ``power`` macro figures.
+   * - DR-12
+     - moderate
+     - A stall enable raised when the output buffer is already full lets one
+       more beat in.
+     - The enable is raised one entry early for each register in its path.
+     - ``test=backpressure`` random ready.
+   * - DR-13
+     - moderate
+     - Macro inputs with 50 ps hold and shift hold bring hold buffers near
+       10% of cell area.
+     - Macro clock pins join the register tree after it is built; the line
+       buffer's write mask is tied; delay cells allowed.
+     - Hold-buffer area script at the first full pass.
+   * - DR-14
+     - moderate
+     - Lockup latches were planned only at some clock changes.
+     - A lockup latch at every change of clock and at each lane chain's
+       entry and exit.
+     - Scan check script in CI; shift simulation through every chain.
+   * - DR-15
+     - moderate
+     - The locked cell ceilings are twice the planned sizes.
+     - None; the outline is held by the 53% utilization instead.
+     - Utilization script; die-area goal after RTL freeze.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - serious
+     - Overlap rows cut off by the frame end never get their stored share,
+       and rows before the first boundary belong to no stripe.
+     - Rows before the first boundary form a partial first stripe. At the
+       frame end every open overlap replays the rows it captured.
+     - ``test=stripes``: P = 16, O = 4, offsets 0 and 8, 18 rows.
+   * - SR-2
+     - serious
+     - A new snapshot can change the settings of beats of the previous frame
+       that are still stalled in a lane.
+     - A snapshot is taken only while the splitter is idle, which needs every
+       stage of the top and the lanes empty and no replay owed.
+     - ``test=pause_race``: link stalled 200 cycles at a frame end while new
+       settings are written.
+   * - SR-3
+     - serious
+     - After the rasterizer idles just before a replay point, every lane
+       looks idle while the beat is still in the top, so the splitter resumes
+       before the replay starts.
+     - The splitter records the lanes that owe a replay and waits for each
+       to show ``in_hold`` high and then low, with every condition held for
+       four cycles.
+     - ``test=pause_race``; the protocol model.
+   * - SR-4
+     - serious
+     - Rounding after the boundary buffer makes the two exposures of an
+       overlap row differ from its dose by one.
+     - Rounding precedes the ramp; the live share is an integer and the
+       stored share the exact remainder.
+     - Every run compares every beat with the reference model.
+   * - SR-5
+     - serious
+     - A start that cannot begin leaves the previous run's pass readable.
+     - A start command clears every record at once and shows the waiting
+       state.
+     - ``test=mbist``: start while streaming, then read.
+   * - SR-6
+     - serious
+     - A release synchronizer on ``trst_n`` makes the TAP ignore the first
+       two TCK edges after reset.
+     - ``trst_n`` resets the TAP directly; TMS is held high while it is
+       released.
+     - ``test=mbist``: TMS 0, 1, 0, 0 straight after release reaches
+       Shift-DR and reads IDCODE.

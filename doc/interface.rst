@@ -1,0 +1,210 @@
+Honiara-pss interface
+=====================
+
+This is what you see at the ports and registers of ``pss_top``. It is enough
+to verify the block from, and says what happens wherever two requests can
+meet on one address or resource. Sizes, formulas and the internal stages are
+in the specification.
+
+Pixel link
+----------
+
+=============  ===  ==============================================================
+Port           Dir  Behaviour
+=============  ===  ==============================================================
+pix_valid      in   A beat is offered
+pix_data       in   Sixteen pixels, pixel ``i`` in bits ``8*i+7:8*i``
+pix_ready      out  Register output. A beat is accepted on a rising edge of ``clk``
+                    where ``pix_valid`` and ``pix_ready`` are both high
+=============  ===  ==============================================================
+
+``pix_ready`` is low while the core is in reset, until the core has a
+snapshot with ``CTRL.enable`` set, while a frame waits to complete, while
+MBIST waits or runs, and after a stop or pause until the restart rules of the
+specification are met. It falls on the edge that accepts:
+
+- the last beat of a row that is a replay point of any lane, and
+- the last beat of the frame.
+
+The first beat accepted after a frame starts is beat 0 of row 0. Beats are
+counted from there, 64 to a row and ``FRAME_ROWS`` rows to a frame; there is
+no frame or row marker on the link.
+
+Beam links
+----------
+
+============  ===  ==============================================================
+Port          Dir  Behaviour
+============  ===  ==============================================================
+beamK_valid   out  Register output, gated low at once by the core reset
+beamK_data    out  Register output, sixteen pixels
+beamK_ready   in   A beat is taken on a rising edge where valid and ready are high
+============  ===  ==============================================================
+
+Link ``K`` carries pass ``K``: each input row resampled with lane ``K``'s
+``dx`` and ``dy``, overlap rows with their live share, and, directly after
+each replay point of lane ``K``, the replayed rows with their stored share, in
+slot order. Data never changes while valid is high and ready is low.
+
+Latency. A beat accepted on edge ``n`` is presented on every link so that it
+is taken on edge ``n + 12`` when ready is high there, provided no link has
+held ready low since the last restart. All eight links then present it in the
+same cycle.
+
+Backpressure. When any link holds ready low, the splitter stops issuing after
+beats in flight reach the link slices, and ``pix_ready`` falls. The other
+links keep delivering what they hold. Nothing is lost or reordered. Issue
+restarts only after every link has drained, so every link returns to the
+12-cycle latency.
+
+APB
+---
+
+``pclk`` domain, APB3 without wait states: ``apb_ready`` is high whenever
+the APB domain is out of reset and low at once when ``presetn`` falls, and no
+transfer is taken while it is low. Read data and ``apb_slverr`` are valid in
+the access phase.
+
+==========  ========  ====  ======================================  =====================
+Address     Name      Type  Fields                                  Reset
+==========  ========  ====  ======================================  =====================
+0x000       ID        RO    31:0 0x5053_0100                        0x5053_0100
+0x004       CTRL      RW    0 enable                                0
+0x008       STATUS    RO    0 this snapshot starts a frame,          0
+                            1 MBIST waiting or running,
+                            2 enable in this snapshot,
+                            31:16 frames completed (wraps)
+0x010       FRAME     RW    15:0 rows a frame                       0x0000_0400
+0x014       STRIPE    RW    11:0 P, 19:16 O                         0x0000_0040
+0x020+4k    LANEk     RW    11:0 offset, 19:16 dx, 27:24 dy          0
+==========  ========  ====  ======================================  =====================
+
+A transfer returns ``apb_slverr`` and changes nothing when:
+
+- it writes FRAME with 0 rows, or STRIPE with ``P = 0``, ``O > 8`` or
+  ``P < O``;
+- it writes ID or STATUS;
+- its address is not in the table or its bits 1:0 are not 0 (reads return 0).
+
+Reserved bits are ignored on write and read as 0.
+
+Configuration timing
+~~~~~~~~~~~~~~~~~~~~
+
+Writes land in holding registers and read back at once. They reach the data
+path only through a snapshot, which the core takes while the splitter is
+idle: after a core reset, after every completed frame, and repeatedly while
+the snapshot says disabled. So a setting written during a frame applies from
+the next frame on, and never to a beat already accepted.
+
+=====================================================  ===========================================
+Requests that meet                                     Outcome
+=====================================================  ===========================================
+A write completes on the ``pclk`` edge where the        The snapshot holds the value before the
+shadow copy is taken                                    write; the write applies from the next one
+Two writes during one frame                            The later value applies at the next frame
+STATUS read during a handshake                         The value of the previous handshake
+A write during an APB reset                            Not taken (``apb_ready`` low)
+=====================================================  ===========================================
+
+TAP
+---
+
+IEEE 1149.1, 4-bit instruction register, no boundary-scan register. ``tdo``
+and ``tdo_en`` change on the falling edge of ``tck``; ``tdo_en`` is high in
+Shift-IR and Shift-DR. ``trst_n`` resets the controller at once and releases
+it without delay, so hold ``tms`` high while you release it.
+
+============  ====  ======  ================================================================
+Instruction   Code  Length  Data register
+============  ====  ======  ================================================================
+EXTEST        0000  1       Bypass
+SAMPLE        0001  1       Bypass
+IDCODE        0010  32      0x1505_3001, selected after reset
+MBIST_CMD     1000  8       7 start, 6:4 lane, 3:0 macro; captures 0
+MBIST_RESULT  1001  48      Response held by the TAP
+BYPASS        1111  1       Bypass, captures 0
+other               1       Bypass
+============  ====  ======  ================================================================
+
+The instruction register captures 0001.
+
+MBIST commands
+~~~~~~~~~~~~~~
+
+Each Update-DR of MBIST_CMD sends one command to the core. The core answers
+within 8 core cycles of receiving it (after the record sweep at the end of a
+run, about 80 more), and the TAP holds the answer for MBIST_RESULT. Spend at
+least 8 TCK cycles in Run-Test/Idle between Update-DR and Capture-DR of
+MBIST_RESULT. A command shifted in while the previous one is still being
+answered is dropped.
+
+======  ====================================================================
+Bits    MBIST_RESULT
+======  ====================================================================
+2:0     State: 0 idle, 1 waiting, 2 running, 3 done, 4 aborted
+9:3     Select that the record below answers
+10      Record: done
+11      Record: aborted
+12      Record: fail
+20:13   Record: first failing address
+26:21   Record: lowest failing bit of that read
+27      Every record of every lane passed (state done only)
+31:28   0
+47:32   Core cycles of the last run, saturating at 65,535
+======  ====================================================================
+
+Lane macros 0 to 7 are the boundary macros (bank 0 low and high of pair 0,
+then pair 1, then bank 1) and 8 and 9 the line buffer's low and high halves.
+A select with a macro field above 9 returns a record of zeros.
+
+=================================================  ==========================================
+Requests that meet                                 Outcome
+=================================================  ==========================================
+Start while a frame is in progress                 Records cleared, state waiting, no new
+                                                   frame starts, the run starts once the frame
+                                                   has completed and every stage is empty
+Start while waiting or running                     Ignored; the answer shows the state
+Start after done or aborted                        A new run, records cleared at once
+Record read before done                            done = 0, so never a pass
+``trst_n`` or Test-Logic-Reset while waiting or    State aborted; records whose test had not
+running                                            ended show aborted; macros back to the data
+                                                   path; streaming resumes
+Core reset at any time                             State idle, records cleared
+=================================================  ==========================================
+
+Resets
+------
+
+==========  =================================================================================
+Reset       Seen at the ports
+==========  =================================================================================
+rst_n       ``pix_ready`` and every ``beamK_valid`` fall at once and stay low until after
+            release; beats in flight are lost. After release ``pix_ready`` rises only when
+            a snapshot with enable set has arrived (about 40 core cycles), and the next
+            accepted beat starts a new frame. MBIST reads idle.
+presetn     ``apb_ready`` falls at once; registers read their reset values after release.
+            Streaming continues to the end of the current frame, then stops, because the
+            next snapshot carries enable = 0.
+trst_n      The TAP returns to Test-Logic-Reset with IDCODE selected and its held MBIST
+            answer reads 0. A waiting or running MBIST run is aborted. Streaming and APB
+            are unaffected.
+==========  =================================================================================
+
+Test ports
+----------
+
+=================  ===  =======================================================================
+Port               Dir  Behaviour
+=================  ===  =======================================================================
+test_mode          in   0 in function and MBIST. 1 in scan: reset synchronizers bypassed, clock
+                        gates open
+scan_en            in   1 to shift, 0 to capture
+scan_in[87:0]      in   Chain ``9*k+j`` is chain ``j`` of lane ``k``; chains 72 to 87 are the
+                        top's
+scan_out[87:0]     out  Chain outputs. Every scan flip-flop has only an inverting output, so
+                        the data is inverted once for each flip-flop of the chain
+=================  ===  =======================================================================
+
+The chain lengths and their order are in the scan chain definitions that the
+flow writes with the layout.
