@@ -81,8 +81,8 @@ First review
      - Start only while no frame is in progress and every stage is empty;
        links idle during a run; ``trst_n`` aborts; records carry done and
        aborted.
-     - ``test=mbist``: start while streaming, TAP reset mid-run, early read,
-       injected faults.
+     - ``test=mbist``: start while streaming, early read, injected faults;
+       ``test=mbist_abort``: TAP reset and Test-Logic-Reset in mid-run.
    * - DR-09
      - serious
      - With eight distinct offsets no lane delivers a row every 64 cycles over
@@ -184,5 +184,5 @@ Second review
        two TCK edges after reset.
      - ``trst_n`` resets the TAP directly; TMS is held high while it is
        released.
-     - ``test=mbist``: TMS 0, 1, 0, 0 straight after release reaches
-       Shift-DR and reads IDCODE.
+     - ``test=resets`` and ``test=mbist_abort``: TMS 0, 1, 0, 0 straight
+       after release reaches Shift-DR and reads IDCODE.

@@ -144,11 +144,11 @@ Bits    MBIST_RESULT
 ======  ====================================================================
 2:0     State: 0 idle, 1 waiting, 2 running, 3 done, 4 aborted
 9:3     Select that the record below answers
-10      Record: done
-11      Record: aborted
-12      Record: fail
-20:13   Record: first failing address
-26:21   Record: lowest failing bit of that read
+15:10   Record: lowest failing bit of the first failing read
+23:16   Record: first failing address
+24      Record: fail
+25      Record: aborted
+26      Record: done
 27      Every record of every lane passed (state done only)
 31:28   0
 47:32   Core cycles of the last run, saturating at 65,535
