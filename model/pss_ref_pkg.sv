@@ -290,12 +290,55 @@ package pss_ref_pkg;
 
   endclass
 
+  // A fault in one word of a macro. A stuck cell reads as its value, and a bridge joins a bit to the bit
+  // above it, so that both read as the AND of the two cells.
+  typedef struct {
+    bit bridge;
+    int address;
+    int bit_index;
+    bit value;
+  } cell_fault_t;
+
   // Memory BIST records and responses
   class pss_ref_mbist;
 
-    // Give the final record of one macro after the 17N March with one stuck-at cell
-    static function logic [RECORD_BITS-1:0] record(int words, bit faulty, int fault_address, int fault_bit,
-                                                   bit stuck_value);
+    // Describe a stuck-at cell
+    static function cell_fault_t stuck(int address, int bit_index, bit value);
+      cell_fault_t fault;
+      fault.bridge = 0;
+      fault.address = address;
+      fault.bit_index = bit_index;
+      fault.value = value;
+      return fault;
+    endfunction
+
+    // Describe a bridge between a bit and the bit above it
+    static function cell_fault_t bridge(int address, int bit_index);
+      cell_fault_t fault;
+      fault.bridge = 1;
+      fault.address = address;
+      fault.bit_index = bit_index;
+      fault.value = 0;
+      return fault;
+    endfunction
+
+    // Give the word that a read returns from a faulty macro
+    static function logic [63:0] read_word(logic [63:0] stored, int address, cell_fault_t faults [$]);
+      logic [63:0] word;
+      word = stored;
+      foreach (faults[index])
+        if (faults[index].bridge && faults[index].address == address) begin
+          word[faults[index].bit_index] = stored[faults[index].bit_index] & stored[faults[index].bit_index + 1];
+          word[faults[index].bit_index + 1] = word[faults[index].bit_index];
+        end
+      foreach (faults[index])
+        if (!faults[index].bridge && faults[index].address == address)
+          word[faults[index].bit_index] = faults[index].value;
+      return word;
+    endfunction
+
+    // Give the final record of one macro after the 17N March on both backgrounds
+    static function logic [RECORD_BITS-1:0] record(int words, cell_fault_t faults [$]);
       typedef enum {W0, W1, R0, R1} operation_t;
       operation_t element_ops [5][$];
       bit element_down [5];
@@ -330,9 +373,7 @@ package pss_ref_pkg;
                 W1: memory[address] = ~background;
                 default: begin
                   expected = (element_ops[element][op] == R0) ? background : ~background;
-                  got = memory[address];
-                  if (faulty && address == fault_address)
-                    got[fault_bit] = stuck_value;
+                  got = read_word(memory[address], address, faults);
                   if (got != expected && !failed) begin
                     failed = 1;
                     record[RECORD_FAIL] = 1;

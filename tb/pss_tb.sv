@@ -819,27 +819,132 @@ module pss_tb;
     wait_cycles(1_500);
     check_status_idle(0);
     check_registers();
+    disable_at_frame_start();
   endtask
 
-  // Give every lane macro a stuck-at cell, with bits and addresses spread over the word and the macro
-  function automatic void fault_every_macro(output int address [LANES][LANE_MACROS],
-                                            output int bit_index [LANES][LANE_MACROS],
-                                            output bit value [LANES][LANE_MACROS]);
+  // Clear CTRL.enable on successive pclk edges around the snapshot that starts the next frame. Where a
+  // frame still starts, its snapshot had enable set, and STATUS must show that until the next handshake.
+  task automatic disable_at_frame_start();
+    stripe_config_t settings;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit error;
+    int number;
+    int done_before;
+    int started;
+    longint limit;
+    longint end_cycle;
+    longint written;
+
+    settings = make_config(2, 4095, 0, '{0, 0, 0, 0, 0, 0, 0, 0});
+    start_stream(settings);
+    started = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      wait_frame_end();
+      end_cycle = cycle;
+      number = u_score.frame_number;
+      done_before = u_score.frames_done;
+      repeat (delay)
+        @(posedge pclk);
+      u_apb.access(1, REG_CTRL, 32'd0, data, error);
+      written = cycle;
+
+      // Check STATUS in a frame that the write did not stop
+      limit = cycle + 120;
+      while (u_score.frame_number == number && cycle < limit)
+        tick();
+      if (u_score.frame_number != number) begin
+        $display("[%0d] CTRL.enable cleared %0d cycles after a frame end, %0d cycles after the next frame started",
+                 written, written - end_cycle, written - u_score.frame_start_cycle[$]);
+        started++;
+        wait_cycles(40);
+        read_register(REG_STATUS, data);
+        expected = {16'(done_before), 13'b0, 1'b1, 1'b0, 1'b1};
+        if (data !== expected)
+          fail($sformatf("STATUS 0x%08h in a frame started just before CTRL.enable fell, expected 0x%08h", data,
+                         expected));
+      end
+
+      // Enable again
+      wait_drained();
+      u_score.holding.enable = 0;
+      wait_cycles(100);
+      number = u_score.frame_number + 1;
+      write_register(REG_CTRL, 32'd1);
+      wait_frame_start(number, 4_000);
+    end
+    $display("[%0d] %0d of 8 frames started after CTRL.enable fell", cycle, started);
+    if (started == 0 || started == 8)
+      fail("the writes of CTRL.enable did not straddle a frame's snapshot");
+    stop_stream();
+  endtask
+
+  // Inject faults into one lane macro and note the record that the model expects
+  function automatic void inject(input int lane, input int macro, input cell_fault_t faults [$],
+                                 inout logic [RECORD_BITS-1:0] expected [LANES][LANE_MACROS]);
+    foreach (faults[index])
+      if (faults[index].bridge)
+        pss_fault_pkg::set_bridge(lane, macro, faults[index].address, faults[index].bit_index);
+      else
+        pss_fault_pkg::set_fault(lane, macro, faults[index].address, faults[index].bit_index, faults[index].value);
+    expected[lane][macro] = pss_ref_mbist::record(pss_ref_mbist::words(macro), faults);
+  endfunction
+
+  // Give every lane macro two faults in one word, so that two bits fail in the same read and the record
+  // must name the lower one. Half the macros get stuck-at cells, which every background finds. The
+  // others get bridges between neighbouring bits, on odd and even words, which only the checkerboard
+  // background finds. The failing bits move across the word from macro to macro.
+  function automatic void fault_every_macro(output logic [RECORD_BITS-1:0] expected [LANES][LANE_MACROS]);
+    cell_fault_t faults [$];
     int index;
+    int address;
+    int low;
+    bit value;
     for (int lane = 0; lane < LANES; lane++)
       for (int macro = 0; macro < LANE_MACROS; macro++) begin
         index = LANE_MACROS * lane + macro;
-        address[lane][macro] = (29 * index) % pss_ref_mbist::words(macro);
-        bit_index[lane][macro] = (5 * index) % 64;
-        value[lane][macro] = index % 2 == 1;
-      end
+        if ((lane + macro) % 2 == 0) begin
+          address = (29 * index) % pss_ref_mbist::words(macro);
+          low = index % 64;
+          value = (index / 2) % 2 == 1;
+          faults = {pss_ref_mbist::stuck(address, low, value)};
+          if (low < 63)
+            faults.push_back(pss_ref_mbist::stuck(address, low + 1 + (7 * index) % (63 - low), value));
+        end else begin
+          address = 2 * ((37 * index) % (pss_ref_mbist::words(macro) / 2)) + (macro / 2) % 2;
+          low = index % 61;
+          faults = {pss_ref_mbist::bridge(address, low),
+                    pss_ref_mbist::bridge(address, low + 2 + (7 * index) % (61 - low))};
+        end
 
-    // Use the last address of both macro sizes
-    address[3][5] = 255;
-    address[6][9] = 63;
+        // Use the last address of both macro sizes
+        if (lane == 3 && macro == 5)
+          address = 255;
+        if (lane == 6 && macro == 9)
+          address = 63;
+        foreach (faults[fault])
+          faults[fault].address = address;
+        inject(lane, macro, faults, expected);
+      end
+  endfunction
+
+  // Read every lane record and compare it with the model
+  task automatic check_records(input logic [RECORD_BITS-1:0] expected [LANES][LANE_MACROS]);
+    mbist_response_t response;
     for (int lane = 0; lane < LANES; lane++)
       for (int macro = 0; macro < LANE_MACROS; macro++)
-        pss_fault_pkg::set_fault(lane, macro, address[lane][macro], bit_index[lane][macro], value[lane][macro]);
+        expect_mbist(lane, macro, MBIST_DONE, expected[lane][macro], response);
+    expect_mbist(2, 12, MBIST_DONE, '0, response);
+    expect_mbist(7, 15, MBIST_DONE, '0, response);
+  endtask
+
+  // The core answers 8 cycles after a command arrives, and a run starts no sooner than 8 cycles after its
+  // start command arrives. So an answer during the run counts at most the cycles between the two commands.
+  function automatic void check_answer_time(input mbist_response_t response, input longint start_command);
+    longint since_start = u_tap.command_cycle - start_command;
+    if (response.state == MBIST_RUNNING && response.cycles > since_start + 2)
+      fail($sformatf("MBIST answer counts %0d run cycles, but its command came %0d cycles after the start",
+                     response.cycles, since_start));
   endfunction
 
   // TAP instructions and memory BIST
@@ -848,10 +953,10 @@ module pss_tb;
     mbist_response_t held;
     logic [31:0] data;
     logic [63:0] bits;
-    int address [LANES][LANE_MACROS];
-    int bit_index [LANES][LANE_MACROS];
-    bit value [LANES][LANE_MACROS];
+    logic [RECORD_BITS-1:0] expected [LANES][LANE_MACROS];
+    cell_fault_t no_faults [$];
     longint started;
+    longint start_command;
     longint frame_end;
     int first_start;
     stripe_config_t settings;
@@ -876,15 +981,17 @@ module pss_tb;
     check_idcode();
     expect_mbist(0, 0, MBIST_IDLE, '0, response);
 
-    // Run with a stuck-at cell in every macro
-    fault_every_macro(address, bit_index, value);
-    $display("[%0d] MBIST with a stuck-at cell in every macro", cycle);
+    // Run with two faulty cells in one word of every macro
+    fault_every_macro(expected);
+    $display("[%0d] MBIST with two faulty cells in every macro", cycle);
     u_tap.mbist_command(1, select_of(0, 0));
     started = cycle;
-    u_tap.mbist_query(select_of(4, 1), held);
+    start_command = u_tap.command_cycle;
+    u_tap.mbist_query(select_of(4, 1), held, 1);
     if (held.state != MBIST_RUNNING)
       fail($sformatf("MBIST state %0d after start, expected running", held.state));
     check_no_early_pass(held);
+    check_answer_time(held, start_command);
     wait_cycles(600);
     read_register(REG_STATUS, data);
     if (data[1] !== 1'b1)
@@ -894,10 +1001,11 @@ module pss_tb;
     while (cycle < started + 3_500)
       tick();
     u_tap.mbist_command(1, select_of(1, 8));
-    u_tap.mbist_response(select_of(1, 8), response);
+    u_tap.mbist_response(select_of(1, 8), response, 1);
     if (!response.record[RECORD_DONE] || response.state != MBIST_RUNNING)
       fail($sformatf("a start while running restarted the run (state %0d, record 0x%05h)", response.state,
                      response.record));
+    check_answer_time(response, start_command);
     u_tap.mbist_query(select_of(2, 6), held);
     check_no_early_pass(held);
 
@@ -909,14 +1017,8 @@ module pss_tb;
     if (mbist_cycles != MBIST_CYCLES)
       fail($sformatf("MBIST took %0d cycles, expected %0d", mbist_cycles, MBIST_CYCLES));
     if (response.all_passed)
-      fail("MBIST reports every record passed with stuck-at cells present");
-    for (int lane = 0; lane < LANES; lane++)
-      for (int macro = 0; macro < LANE_MACROS; macro++)
-        expect_mbist(lane, macro, MBIST_DONE,
-                     pss_ref_mbist::record(pss_ref_mbist::words(macro), 1, address[lane][macro],
-                                           bit_index[lane][macro], value[lane][macro]), response);
-    expect_mbist(2, 12, MBIST_DONE, '0, response);
-    expect_mbist(7, 15, MBIST_DONE, '0, response);
+      fail("MBIST reports every record passed with faulty cells present");
+    check_records(expected);
     pss_fault_pkg::clear_faults();
 
     // Hold a response until the next command during a clean run
@@ -930,7 +1032,7 @@ module pss_tb;
     wait_mbist_done(response);
     if (!response.all_passed)
       fail("MBIST without faults does not report every record passed");
-    expect_mbist(3, 5, MBIST_DONE, pss_ref_mbist::record(256, 0, 0, 0, 0), response);
+    expect_mbist(3, 5, MBIST_DONE, pss_ref_mbist::record(256, no_faults), response);
 
     // Start while streaming: wait for the frame end, hold the stream during the run
     for (int index = 0; index < LANES; index++)
@@ -1106,6 +1208,7 @@ module pss_tb;
     mbist_cycles = 0;
     register_requested = 0;
     register_served = 0;
+    pss_fault_pkg::clear_faults();
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

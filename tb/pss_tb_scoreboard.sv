@@ -27,6 +27,10 @@ module pss_tb_scoreboard
   localparam int GAP_MIN = 45;
   localparam int GAP_MAX = 55;
 
+  // Nothing is offered before the splitter has a snapshot, so the handshakes stay low while the reset
+  // release passes the synchronizer and for the cycle after. The constraints rely on this.
+  localparam int RELEASE_CYCLES = 4;
+
   // A refused beat on any link can delay beats accepted up to this many cycles later, until the
   // splitter has stopped. Such beats are exempt from the fixed latency.
   localparam int SETTLE_CYCLES = 16;
@@ -89,11 +93,13 @@ module pss_tb_scoreboard
   longint delivery_cycle [longint];
   int     delivery_count [longint];
   bit     checking;
+  int     since_release;
 
   initial begin
     model = new();
     holding = pss_ref_registers::reset_values();
     checking = 0;
+    since_release = RELEASE_CYCLES;
     check_gaps = 1;
     segment = 0;
     replayed = 0;
@@ -355,8 +361,15 @@ module pss_tb_scoreboard
         fail("pix_ready high during core reset");
       if (checking && beam_valid !== '0)
         fail($sformatf("beam valid %b during core reset", beam_valid));
+      since_release = 0;
       clear();
     end else begin
+      if (since_release < RELEASE_CYCLES) begin
+        since_release++;
+        if (checking && (pix_ready !== 1'b0 || beam_valid !== '0))
+          fail($sformatf("pix_ready %b, beam valid %b in cycle %0d after the core reset ended", pix_ready,
+                         beam_valid, since_release));
+      end
       busy = !links_empty();
       backpressure = |(beam_valid & ~beam_ready);
 

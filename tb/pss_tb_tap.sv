@@ -26,6 +26,7 @@ module pss_tb_tap
 
   tap_state_t    state;
   bit            checking;
+  longint        command_cycle;
 
   // One request at a time from the tests
   request_kind_t request_kind;
@@ -41,6 +42,7 @@ module pss_tb_tap
     tdi = 0;
     state = TEST_LOGIC_RESET;
     checking = 0;
+    command_cycle = 0;
     requested = 0;
     served = 0;
   end
@@ -184,11 +186,12 @@ module pss_tb_tap
     served++;
   end
 
-  // Send an MBIST command and give the core time to answer
+  // Send an MBIST command and give the core time to answer, noting the cycle just after its Update-DR
   task automatic mbist_command(input bit start, input logic [6:0] select);
     logic [63:0] captured;
     shift_ir(IR_MBIST_CMD);
     shift_dr({56'b0, start, select}, 8, captured);
+    command_cycle = cycle;
     if (captured[7:0] !== 8'b0)
       fail($sformatf("MBIST_CMD captured %b, expected 0", captured[7:0]));
     idle(COMMAND_IDLE + 2);
