@@ -26,6 +26,8 @@ LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Slow corner cells: LVT for flops and clock cells, SLVT for critical paths
 SLOW_LIBS := $(foreach vt,LVT SLVT,$(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+FAST_LIBS := $(foreach vt,LVT SLVT,$(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))
+TYPICAL_LIBS := $(foreach vt,LVT SLVT,$(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* DFFHQN*_SL
 
 # Level: lane
@@ -38,7 +40,9 @@ lane_SDC := constraints/pss_lane.sdc
 lane_FLOW := flow/lane
 lane_floorplan_SCRIPTS := flow/scan/swap.tcl
 lane_gplace_SCRIPTS := flow/scan/stitch.tcl
+lane_gplace_VARS := $(DONT_USE)
 lane_place_SCRIPTS :=
+lane_place_VARS := $(DONT_USE)
 lane_EQUIV_DROP := scan_out
 lane_EQUIV_CONSTANTS := scan_en=0
 
@@ -78,11 +82,12 @@ $(BUILD)/$$($(1)_DESIGN)/$(2).stamp: $(3) FORCE
 	@mkdir -p $(BUILD)/$$($(1)_DESIGN)/$(2)
 	@$$(STAMP) $$@ --inputs $(4) $$($(1)_SDC) $$($(1)_FLOW)/settings.tcl $$($(1)_FLOW)/$(2).tcl \
 	  $$($(1)_$(2)_SCRIPTS) $$(ROUTER_INPUTS) \
-	  --vars "$(THREADS) $(ROUTER_VERSION)" \
+	  --vars "$(THREADS) $(ROUTER_VERSION)" $$(if $$($(1)_$(2)_VARS),"$$($(1)_$(2)_VARS)") \
 	  --outputs $(BUILD)/$$($(1)_DESIGN)/$(2)/$$($(1)_DESIGN).odb $(BUILD)/$$($(1)_DESIGN)/$(2)/$$($(1)_DESIGN).def \
 	    $(BUILD)/$$($(1)_DESIGN)/$(2)/$$($(1)_DESIGN).v \
 	  -- 'FLOW_DESIGN=$$($(1)_DESIGN) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_LEFS="$(LEFS)" \
-	     FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_SDC=$$($(1)_SDC) FLOW_SETTINGS=$$($(1)_FLOW)/settings.tcl \
+	     FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_MACRO_LIBS="$(MACRO_LIBS)" \
+	     FLOW_DONT_USE="$(DONT_USE)" FLOW_SDC=$$($(1)_SDC) FLOW_SETTINGS=$$($(1)_FLOW)/settings.tcl \
 	     FLOW_HOOK=$(ROUTER_HOOK) FLOW_REPORTS=$(BUILD)/$$($(1)_DESIGN)/$(2) \
 	     FLOW_OUT=$(BUILD)/$$($(1)_DESIGN)/$(2)/$$($(1)_DESIGN) \
 	     $$(if $$(filter %.odb,$(4)),FLOW_IN=$(4),FLOW_NETLIST=$(4)) \
@@ -111,6 +116,63 @@ $(eval $(call synth_rules,lane))
 $(eval $(call stage_rules,lane,floorplan,$(BUILD)/pss_lane/synth.stamp,$(BUILD)/pss_lane/synth/pss_lane.v))
 $(eval $(call stage_rules,lane,gplace,$(BUILD)/pss_lane/floorplan.stamp,$(BUILD)/pss_lane/floorplan/pss_lane.odb))
 $(eval $(call stage_rules,lane,place,$(BUILD)/pss_lane/gplace.stamp,$(BUILD)/pss_lane/gplace/pss_lane.odb))
+
+# From the clock tree on, stages time both modes at both corners and keep to the don't-use list
+LANE_TIMING := flow/lane/scenes.tcl flow/lane/report.tcl $(FAST_LIBS)
+lane_cts_SCRIPTS := $(LANE_TIMING)
+lane_cts_VARS := $(DONT_USE)
+$(eval $(call stage_rules,lane,cts,$(BUILD)/pss_lane/place.stamp,$(BUILD)/pss_lane/place/pss_lane.odb))
+lane_groute_SCRIPTS := $(LANE_TIMING)
+lane_groute_VARS := $(DONT_USE)
+$(eval $(call stage_rules,lane,groute,$(BUILD)/pss_lane/cts.stamp,$(BUILD)/pss_lane/cts/pss_lane.odb))
+lane_route_SCRIPTS := $(LANE_TIMING)
+$(eval $(call stage_rules,lane,route,$(BUILD)/pss_lane/groute.stamp,$(BUILD)/pss_lane/groute/pss_lane.odb))
+lane_eco_SCRIPTS := $(LANE_TIMING)
+lane_eco_VARS := $(DONT_USE)
+$(eval $(call stage_rules,lane,eco,$(BUILD)/pss_lane/route.stamp,$(BUILD)/pss_lane/route/pss_lane.odb))
+lane_finish_SCRIPTS := $(LANE_TIMING)
+$(eval $(call stage_rules,lane,finish,$(BUILD)/pss_lane/eco.stamp,$(BUILD)/pss_lane/eco/pss_lane.odb))
+
+# Merge the final layout with the kit's cell layouts, leaving the macros without a layout
+LANE := $(BUILD)/pss_lane
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: lane-gds
+lane-gds: $(LANE)/gds.stamp
+$(LANE)/gds.stamp: $(LANE)/finish.stamp FORCE
+	@$(STAMP) $@ --inputs $(LANE)/finish/pss_lane.def scripts/gds_merge.py $(LEFS) $(CELL_GDS) $(LAYER_MAP) \
+	  --outputs $(LANE)/finish/pss_lane.gds \
+	  -- '$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(LANE)/finish/pss_lane.def --top pss_lane \
+	     --tech $(LAYER_MAP) --lef $(LEFS) --gds $(CELL_GDS) --allow-empty "fake.*" \
+	     --out $(LANE)/finish/pss_lane.gds'
+
+# Write the abstract and one timing view per corner, each in a session of its own
+# The views' constraints leave out the ports' driving cell, which the top gives from its own cells.
+LANE_VIEWS := $(LANE)/abstract
+view_session = FLOW_DESIGN=pss_lane FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_LEFS="$(LEFS)" \
+  FLOW_LIBS="$(2) $(MACRO_LIBS)" FLOW_SDC=$(LANE_VIEWS)/pss_lane_views.sdc FLOW_SETTINGS=flow/lane/settings.tcl \
+  FLOW_HOOK=$(ROUTER_HOOK) FLOW_REPORTS=$(LANE_VIEWS) FLOW_IN=$(LANE)/finish/pss_lane.odb \
+  FLOW_VIEW_CORNER=$(1) FLOW_VIEWS=$(LANE_VIEWS) $(call route,flow/lane/views.tcl,$(LANE_VIEWS)/views_$(1).log)
+.PHONY: lane-views
+lane-views: $(LANE)/views.stamp
+$(LANE)/views.stamp: $(LANE)/finish.stamp FORCE
+	@mkdir -p $(LANE_VIEWS)
+	@$(STAMP) $@ --inputs $(LANE)/finish/pss_lane.odb $(lane_SDC) flow/lane/views.tcl flow/lane/settings.tcl \
+	  $(ROUTER_INPUTS) $(FAST_LIBS) $(TYPICAL_LIBS) \
+	  --vars "$(THREADS) $(ROUTER_VERSION)" \
+	  --outputs $(LANE_VIEWS)/pss_lane.lef $(foreach corner,slow fast typical,$(LANE_VIEWS)/pss_lane_$(corner).lib) \
+	  -- 'grep -v "^ *set_driving_cell" $(lane_SDC) > $(LANE_VIEWS)/pss_lane_views.sdc && \
+	     $(call view_session,slow,$(SLOW_LIBS)) && \
+	     $(call view_session,fast,$(FAST_LIBS)) && \
+	     $(call view_session,typical,$(TYPICAL_LIBS))'
+
+# Build the lane to its hand-off views and judge it
+.PHONY: lane lane-signoff
+lane: lane-gds lane-views
+lane-signoff: lane-synth lane-gds
+	signoff run signoff/pss_lane.toml
+
 $(eval $(call equiv_rules,lane,gplace))
 $(eval $(call equiv_rules,lane,place))
 

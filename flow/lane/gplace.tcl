@@ -1,6 +1,7 @@
 # Lane global placement
 
 source flow/common/open.tcl
+set_dont_use [flow_setting FLOW_DONT_USE]
 
 # Place for timing, then stitch the scan chains by the placement
 global_placement -timing_driven -density $place_density

@@ -1,6 +1,7 @@
 # Lane detailed placement
 
 source flow/common/open.tcl
+set_dont_use [flow_setting FLOW_DONT_USE]
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
