@@ -57,11 +57,13 @@
     "plusargs": [
       "+test=workload",
       "+test=stripes",
-      "+test=backpressure",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=resets",
       "+test=config",
+      "+test=pause_race",
       "+test=mbist",
-      "+test=pause_race"
+      "+test=mbist_abort"
     ]
   },
   "spec": "doc/plan.rst",
