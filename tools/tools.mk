@@ -22,3 +22,11 @@ equiv_check = cd $(1) && eqcheck --config job.yaml 2>&1 | tee check.log
 
 # Simulator: $(1) file list, $(2) top, $(3) seed
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# Fail at once when a tool of this layer is missing
+.PHONY: tool-check
+tool-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "tool-check: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tool-check: synthesis, router, simulator and equivalence tools found"
