@@ -47,7 +47,7 @@ lane_EQUIV_DROP := scan_out
 lane_EQUIV_CONSTANTS := scan_en=0
 
 .PHONY: all kit test ci clean-lane
-all: lane-place lane-equiv check-floorplan
+all: lane top lane-equiv check-floorplan
 
 # Copy the macro Liberty files without their power groups
 kit: $(KIT)/macro_libs.stamp
@@ -149,16 +149,21 @@ $(LANE)/gds.stamp: $(LANE)/finish.stamp FORCE
 
 # Write the abstract and one timing view per corner, each in a session of its own
 # The views' constraints leave out the ports' driving cell, which the top gives from its own cells.
-LANE_VIEWS := $(LANE)/abstract
+# Views of an unrouted stage (LANE_VIEWS_STAGE=place) estimate the wires; continuous integration
+# uses them to synthesize the top and hold its constraints to sign-off early.
+LANE_VIEWS_STAGE ?= finish
+LANE_VIEWS_SUFFIX := $(if $(filter finish,$(LANE_VIEWS_STAGE)),,-$(LANE_VIEWS_STAGE))
+LANE_VIEWS := $(LANE)/abstract$(LANE_VIEWS_SUFFIX)
 view_session = FLOW_DESIGN=pss_lane FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_LEFS="$(LEFS)" \
   FLOW_LIBS="$(2) $(MACRO_LIBS)" FLOW_SDC=$(LANE_VIEWS)/pss_lane_views.sdc FLOW_SETTINGS=flow/lane/settings.tcl \
-  FLOW_HOOK=$(ROUTER_HOOK) FLOW_REPORTS=$(LANE_VIEWS) FLOW_IN=$(LANE)/finish/pss_lane.odb \
+  FLOW_HOOK=$(ROUTER_HOOK) FLOW_REPORTS=$(LANE_VIEWS) FLOW_IN=$(LANE)/$(LANE_VIEWS_STAGE)/pss_lane.odb \
+  FLOW_VIEW_ROUTED=$(if $(LANE_VIEWS_SUFFIX),0,1) \
   FLOW_VIEW_CORNER=$(1) FLOW_VIEWS=$(LANE_VIEWS) $(call route,flow/lane/views.tcl,$(LANE_VIEWS)/views_$(1).log)
 .PHONY: lane-views
-lane-views: $(LANE)/views.stamp
-$(LANE)/views.stamp: $(LANE)/finish.stamp FORCE
+lane-views: $(LANE)/views$(LANE_VIEWS_SUFFIX).stamp
+$(LANE)/views$(LANE_VIEWS_SUFFIX).stamp: $(LANE)/$(LANE_VIEWS_STAGE).stamp FORCE
 	@mkdir -p $(LANE_VIEWS)
-	@$(STAMP) $@ --inputs $(LANE)/finish/pss_lane.odb $(lane_SDC) flow/lane/views.tcl flow/lane/settings.tcl \
+	@$(STAMP) $@ --inputs $(LANE)/$(LANE_VIEWS_STAGE)/pss_lane.odb $(lane_SDC) flow/lane/views.tcl flow/lane/settings.tcl \
 	  $(ROUTER_INPUTS) $(FAST_LIBS) $(TYPICAL_LIBS) \
 	  --vars "$(THREADS) $(ROUTER_VERSION)" \
 	  --outputs $(LANE_VIEWS)/pss_lane.lef $(foreach corner,slow fast typical,$(LANE_VIEWS)/pss_lane_$(corner).lib) \
@@ -194,8 +199,6 @@ $(eval $(call check_rules,place))
 .PHONY: check-floorplan
 check-floorplan: check-floorplan-place
 
-# Run continuous integration: the lane through global placement
-ci: lane-gplace lane-equiv-gplace check-floorplan-gplace
 
 # Hold the placed lane's constraints and taps to sign-off early
 .PHONY: lane-early
@@ -203,7 +206,7 @@ lane-early: lane-gplace
 	signoff run signoff/pss_lane.toml --early $(BUILD)/pss_lane/gplace/pss_lane.def
 
 # Test the project's own scripts
-test: kit lane-gplace
+test: kit lane-gplace tool-check
 	$(PYTHON) tests/test_macro_libs.py --kit $(KIT_LIB_DIR) $(MACRO_LIBS)
 	bash tests/test_stamp.sh
 	bash tests/test_check_floorplan.sh
@@ -213,6 +216,52 @@ clean-lane:
 
 # The top level adds its own rules here
 -include flow/top/top.mk
+
+# Project checks beside sign-off, and the protocol models
+include scripts/checks.mk
+include model/murphi/model.mk
+
+# Continuous integration: the tests of the project's scripts, the bench with its mutants, the lane
+# through global placement with its equivalence and floorplan checks, and both levels' constraints
+# held to sign-off early (the top's on a netlist synthesized against views of the placed lane)
+CI_OUT := $(BUILD)/signoff/ci
+.PHONY: ci ci-bench ci-lane ci-early
+ci: test ci-bench ci-lane ci-early
+ci-bench:
+	signoff run signoff/pss_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)-bench
+ci-lane: lane-gplace lane-equiv-gplace check-floorplan-gplace
+ci-early: lane-gplace
+	signoff run signoff/pss_lane.toml --early $(BUILD)/pss_lane/gplace/pss_lane.def --out $(CI_OUT)-lane-early
+	$(MAKE) lane-views LANE_VIEWS_STAGE=place
+	$(MAKE) top-synth TOP_LANE_LIB=$(LANE)/abstract-place/pss_lane_slow.lib
+	signoff run signoff/pss_top.toml --early $(TOP)/synth/pss_top.v --out $(CI_OUT)-top-early \
+	  -D lane_lef=$(LANE)/abstract-place/pss_lane.lef -D lane_slow=$(LANE)/abstract-place/pss_lane_slow.lib \
+	  -D lane_fast=$(LANE)/abstract-place/pss_lane_fast.lib -D lane_typical=$(LANE)/abstract-place/pss_lane_typical.lib
+
+# Sign-off of every level from a clean checkout: layouts to GDS, the command, the project's checks
+.PHONY: signoff handoff
+signoff: lane top
+	signoff run signoff/pss_lane.toml
+	signoff run signoff/pss_top.toml
+	$(MAKE) check-scan-shift check-reset-x check-targets check-flat-timing test-checks \
+	  CHECK_LANE_STAGE=finish CHECK_TOP_STAGE=finish
+
+# Hand-off views: GDS, abstract, timing views, netlists, parasitics, constraints, scan chains
+HANDOFF := $(BUILD)/handoff
+handoff: lane top
+	@mkdir -p $(HANDOFF)
+	cp $(LANE)/finish/pss_lane.gds $(LANE)/abstract/pss_lane.lef $(LANE)/abstract/pss_lane_*.lib $(HANDOFF)/
+	cp $(LANE)/finish/pss_lane.v $(TOP)/finish/pss_top.v $(HANDOFF)/
+	cp $(TOP)/gds/pss_top.gds $(TOP)/handoff/pss_top_scan_chains.txt $(HANDOFF)/
+	cp $(lane_SDC) $(top_SDC) $(HANDOFF)/
+	for level in pss_lane pss_top; do \
+	  for corner in SS FF TT; do \
+	    if [ -f $(BUILD)/signoff/$$level/parasitics/$$corner.spef ]; then \
+	      cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; \
+	    else echo "handoff: $$level $$corner parasitics missing: run make signoff first"; exit 1; fi; \
+	  done; \
+	done
+	@echo "handoff: views in $(HANDOFF)"
 
 .PHONY: FORCE
 FORCE:

@@ -14,8 +14,12 @@ set_propagated_clock [all_clocks]
 # The functional mode cuts them, but the top times its chains through them in shift mode.
 unset_path_exceptions -to [get_ports scan_out*]
 
-# Write the timing view from the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Write the timing view from the extracted wires, or from estimates before routing
+if {[flow_setting FLOW_VIEW_ROUTED]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name pss_lane_$corner -cell_name $design $views/${design}_$corner.lib
 puts "views: wrote $views/${design}_$corner.lib"
 
