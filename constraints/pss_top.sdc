@@ -113,20 +113,26 @@ set_input_delay {*}$core_outside -min 0 $beam_in
 set_output_delay {*}$core_outside -max 365 $beam_out
 set_output_delay {*}$core_outside -min 0 $beam_out
 
-# Scan ports and core reset
-# The tester drives them on the core clock, with 40% of its period outside the block. Scan data moves only
-# while shifting, and the lanes' timing views time their scan pins in every mode, so outside shift mode the
-# scan ports are left out. In the functional and BIST modes the reset is asynchronous and is bounded below
-# instead.
+# Scan ports
+# The tester drives them on the core clock. A lane chain meets its entry latch, which closes on the falling
+# edge, and leaves through its exit latch, which opens on it, so the tester, the top's wire and the lane share
+# half the shift period. The lane takes 20% of the period and leaves 30% outside it, of which the tester takes
+# 20% and the top's wire 10%. Scan data moves only while shifting, and the lanes' timing views time their scan
+# pins in every mode, so outside shift mode the scan ports are left out.
 set scan_in [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
-set scan_share [expr {0.4 * $clk_period}]
+set scan_share [expr {0.2 * $clk_period}]
 set_input_delay {*}$core_outside -max $scan_share $scan_in
 set_input_delay {*}$core_outside -min 0 $scan_in
 set_output_delay {*}$core_outside -max $scan_share $scan_out
 set_output_delay {*}$core_outside -min 0 $scan_out
+
+# Core reset in test mode
+# Scan controls the reset through the synchronizer's bypass, on the core clock with 40% of its period outside
+# the block. In the functional and BIST modes the reset is asynchronous and is bounded below instead.
 if {$mode in {shift capture}} {
-  set_input_delay {*}$core_outside -max $scan_share [get_ports rst_n]
+  set reset_share [expr {0.4 * $clk_period}]
+  set_input_delay {*}$core_outside -max $reset_share [get_ports rst_n]
   set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 }
 if {$mode ne "shift"} {
@@ -172,6 +178,13 @@ foreach {reset_name reset_bound} $async_resets {
   set_max_delay -ignore_clock_latency -from [get_ports $reset_name] $reset_bound ;# asynchronous reset pin, bounded to one period of its clock
   set_false_path -hold -from [get_ports $reset_name] ;# asynchronous reset pin, released through a synchronizer
 }
+
+# Core reset release at the gated handshake outputs
+# The synchronizer releases the core reset on an edge at which the registers behind the gates of pix_ready and
+# the beam valids still take their reset, so they hold 0 when the gates open, and the release reaches no port in
+# that cycle. The assertion takes the asynchronous way from rst_n, which stays bounded above.
+set released_ports [get_ports {pix_ready beam*_valid}]
+set_false_path -from [get_cells {u_rst_core.stage2*}] -to $released_ports ;# reset release is masked at the gated outputs by registers still in reset
 
 # Clock crossings
 # The configuration snapshot, the status word, the TAP commands and the MBIST responses cross between the

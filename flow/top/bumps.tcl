@@ -68,6 +68,7 @@ close $bump_file
 
 # Write the sources for the flow's analysis and for sign-off
 set toml [open $out/power_sources.toml w]
+puts $toml "# Supply feed points at the bumps, written by the power grid stage"
 puts $toml "\[power\]"
 foreach net {VDD VSS} {
   set volts [expr {$net eq "VDD" ? $supply_volts : 0.0}]

@@ -5,6 +5,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
+# Swap the flops for scan flops and rebuild the reset bypasses before the regions take their cells
+source flow/scan/top_swap.tcl
+source flow/top/reset_bypass.tcl
+
 # Lane outline from its abstract
 set lane_master [[ord::get_db] findMaster $lane_master_name]
 set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
@@ -40,7 +44,9 @@ set site_width [expr {double([[$site_master getSite] getWidth]) / $dbu}]
 set east_x [expr {[lindex $columns end] + $lane_width}]
 set die_width [expr {$site_width * ceil(($east_x + $east_column) / $site_width)}]
 set die_height [expr {$row_height * ceil(($north_top + $north_band) / $row_height)}]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
+# The rows stop a margin short of the die edge, so that the rails' via stacks keep clear of the pins.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
   -site $site
 source $platform/openRoad/make_tracks.tcl
 flow_layers
@@ -88,8 +94,8 @@ for {set track 0} {$track < [llength $tracks]} {incr track $reserved_every} {
 # The pixel link enters on the west edge level with the middle channel. The beam links leave on the east
 # edge, links 0 to 3 stacked up from the south-east corner and links 4 to 7 down from the north-east corner,
 # so that each link runs straight along its band and meets its pins without crossing a lane. Every other port
-# is on the south edge, with the core clock and reset below the channel between lanes 1 and 2, which leads
-# straight to the middle channel and the lanes' clock pins.
+# is on the south edge, with the core clock below the channel between lanes 1 and 2, which leads straight to
+# the middle channel and the lanes' clock pins.
 proc ports {block pattern} {
   set names {}
   foreach port [$block getBTerms] {
@@ -123,8 +129,11 @@ foreach name [ports $block *] {
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
 set trunk_x [expr {([lindex $columns 1] + $lane_width + [lindex $columns 2]) / 2}]
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $trunk_x 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$trunk_x + 1.0}] 0] \
-  -force_to_die_boundary
+
+# The core reset gates pix_ready on the west edge and every beam valid on the east edge within their port
+# budgets, so its pin stands where the ways to the pixel link and to the farthest beam link are equal.
+set reset_x [expr {($die_width + $die_height - $middle_y) / 2}]
+place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list $reset_x 0] -force_to_die_boundary
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 \
   -min_distance_in_tracks
 
@@ -132,21 +141,33 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 # Each group of modules must stay inside its region. Synthesis keeps the modules' names on their registers
 # only, so each group also takes the logic in front of its registers' data inputs, up to the next registers
 # or ports. Logic in front of two groups, and the tool's own buffers, may go anywhere.
+# The configuration snapshot stands in the south band beside the APB registers, so that its wires to the lanes'
+# side pins climb the vertical channels, rather than crowd the mouth of the middle channel.
 # Two kinds of splitter register are left free. The issue register (beat, tags and valid) drives the inputs
 # of all eight lanes, and from the west column its wires to lanes 3 and 7 miss the top's 60% share of the
 # period, so it settles where the broadcast starts into the middle channel. The first register of the links'
-# drain flag belongs near the links.
+# drain flag gathers the empty flags of all sixteen link slices around the ring, so it stands in a small region
+# at the centre of the middle channel, where the farthest slice is nearest.
+# The core reset synchronizer and its test bypass stand in a small region at the reset pin, cut out of the
+# south band, so that the reset reaches the link outputs on both edges within their budgets.
+set reset_left [expr {$reset_x - $reset_box_width / 2}]
+set reset_right [expr {$reset_x + $reset_box_width / 2}]
 set regions [dict create \
-  west_column [list 0 0 [lindex $columns 0] $die_height] \
-  south_band [list [lindex $columns 0] 0 $east_x $south_y] \
-  north_band [list [lindex $columns 0] $north_top $east_x $die_height] \
-  east_lower [list $east_x 0 $die_width $middle_y] \
-  east_upper [list $east_x $middle_y $die_width $die_height]]
-set free_registers {u_splitter.lane_data* u_splitter.lane_valid* u_splitter.own_tag_q* u_splitter.common_tag_q*
-  u_splitter.links_empty_near*}
+  west_column [list [list 0 0 [lindex $columns 0] $die_height]] \
+  south_band [list [list [lindex $columns 0] 0 $reset_left $south_y] [list $reset_right 0 $east_x $south_y] \
+    [list $reset_left $reset_box_height $reset_right $south_y]] \
+  core_reset [list [list $reset_left 0 $reset_right $reset_box_height]] \
+  drain_flag [list [list [expr {$die_width / 2 - $drain_box_width / 2}] [expr {$middle_y - $drain_box_height / 2}] \
+    [expr {$die_width / 2 + $drain_box_width / 2}] [expr {$middle_y + $drain_box_height / 2}]]] \
+  north_band [list [list [lindex $columns 0] $north_top $east_x $die_height]] \
+  east_lower [list [list $east_x 0 $die_width $middle_y]] \
+  east_upper [list [list $east_x $middle_y $die_width $die_height]]]
+set free_registers {u_splitter.lane_data* u_splitter.lane_valid* u_splitter.own_tag_q* u_splitter.common_tag_q*}
 set members [dict create \
+  drain_flag {u_splitter.links_empty_near*} \
   west_column {u_splitter.*} \
-  south_band {u_xport0.* u_xport1.* u_xport2.* u_xport3.* u_apb.* u_tap.* u_mbist.*} \
+  south_band {u_xport0.* u_xport1.* u_xport2.* u_xport3.* u_apb.* u_tap.* u_mbist.* u_snapshot.*} \
+  core_reset {u_rst_core.*} \
   north_band {u_xport4.* u_xport5.* u_xport6.* u_xport7.*} \
   east_lower {u_beam0.* u_beam1.* u_beam2.* u_beam3.*} \
   east_upper {u_beam4.* u_beam5.* u_beam6.* u_beam7.*}]
@@ -172,6 +193,41 @@ foreach inst [$block getInsts] {
         dict set owner [$inst getName] $region
         break
       }
+    }
+  }
+}
+
+# Take the reset's own gates into its region: those on the reset pin, those behind the synchronizer, and the
+# gates that the first ones feed, which include the test bypass
+proc take_reset_loads {net} {
+  global owner seeds
+  set taken {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    if {![$term isInputSignal] || [$master isBlock] || [$master isSequential] || [dict exists $owner [$inst getName]]} {
+      continue
+    }
+    dict lappend seeds core_reset $inst
+    dict set owner [$inst getName] core_reset
+    lappend taken $inst
+  }
+  return $taken
+}
+set first [take_reset_loads [[$block findBTerm rst_n] getNet]]
+foreach inst [dict get $seeds core_reset] {
+  if {[[$inst getMaster] isSequential]} {
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        lappend first {*}[take_reset_loads [$term getNet]]
+      }
+    }
+  }
+}
+foreach inst $first {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] <= 4} {
+      take_reset_loads [$term getNet]
     }
   }
 }
@@ -204,15 +260,81 @@ proc claim_cone {inst region} {
     claim_cone $cell $region
   }
 }
+# The drain flag claims no cone. Its gates share inverters with the slices' own logic, which stays with the
+# slices.
 set claims [dict create]
 dict for {region cells} $seeds {
+  if {$region eq "drain_flag"} {
+    continue
+  }
   foreach inst $cells {
     claim_cone $inst $region
   }
 }
 
+# Claim the gates in front of the link outputs for the region of their pins
+# The ready and valid outputs are gated by the synchronized core reset. Left free, those gates settle beside
+# the reset synchronizer, and the paths from the link registers to their pins cross the block twice.
+set output_regions [dict create \
+  west_column {pix_ready} \
+  east_lower {beam0_* beam1_* beam2_* beam3_*} \
+  east_upper {beam4_* beam5_* beam6_* beam7_*}]
+dict for {region patterns} $output_regions {
+  foreach pattern $patterns {
+    foreach name [ports $block $pattern] {
+      set net [[$block findBTerm $name] getNet]
+      if {[[$block findBTerm $name] getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set cell [[$net getFirstOutput] getInst]
+      set master [$cell getMaster]
+      if {[$master isBlock] || [$master isSequential] || [dict exists $owner [$cell getName]]} {
+        continue
+      }
+      if {![dict exists $claims [$cell getName]] || $region ni [dict get $claims [$cell getName]]} {
+        dict lappend claims [$cell getName] $region
+      }
+      claim_cone $cell $region
+    }
+  }
+}
+
+# Claim the gates in front of the lanes' inputs for the region that holds the pin
+# Each lane's out_hold comes from its transport slice in the band beside the lane's outer edge. Left free, the
+# gates that it shares with the drain flag settle between the slices and the middle of the die.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set cell [[$net getFirstOutput] getInst]
+    set master [$cell getMaster]
+    if {[$master isBlock] || [$master isSequential] || [dict exists $owner [$cell getName]]} {
+      continue
+    }
+    dict for {region boxes} $regions {
+      foreach region_box $boxes {
+        lassign $region_box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          if {![dict exists $claims [$cell getName]] || $region ni [dict get $claims [$cell getName]]} {
+            dict lappend claims [$cell getName] $region
+          }
+          claim_cone $cell $region
+        }
+      }
+    }
+  }
+}
+
 set region_report {}
-dict for {region box} $regions {
+dict for {region boxes} $regions {
   if {![dict exists $seeds $region]} {
     error "floorplan: no registers for region $region"
   }
@@ -230,16 +352,27 @@ dict for {region box} $regions {
   }
   set fence [odb::dbRegion_create $block $region]
   $fence setRegionType INCLUSIVE
-  odb::dbBox_create $fence {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set region_area 0.0
+  foreach box $boxes {
+    odb::dbBox_create $fence {*}[lmap value $box {expr {round($value * $dbu)}}]
+    lassign $box x1 y1 x2 y2
+    set region_area [expr {$region_area + ($x2 - $x1) * ($y2 - $y1)}]
+  }
   set group [odb::dbGroup_create $fence $region]
   foreach inst $cells {
     $group addInst $inst
   }
-  lassign $box x1 y1 x2 y2
-  set fill [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]
+  set fill [expr {100.0 * $area / $region_area}]
   lappend region_report $region [format "%d cells (%d by name), %.0f um2, %.1f%% of the region" \
     [llength $cells] $registers $area $fill]
 }
+
+# Keep global placement out of the mouth of the middle channel
+# The broadcast bus turns from the west column into the channel there, beside the splitter's issue registers,
+# and a full mouth left the router with shorts between the cells' pins and its lower edge over capacity. The
+# blockage is soft, since the rows there hold taps and the lanes' end caps.
+create_blockage -region [list [expr {[lindex $columns 0] - $mouth_depth / 2}] [expr {$south_y + $lane_height}] \
+  [expr {[lindex $columns 0] + $mouth_depth}] $north_y] -soft
 
 # Cut rows around the lanes and place taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

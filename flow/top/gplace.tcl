@@ -7,6 +7,11 @@ set_dont_use [flow_setting FLOW_DONT_USE]
 # Place for timing inside the regions
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
+# Stitch the scan chains by the placement, then legalize the new latches and buffers
+source flow/scan/top_stitch.tcl
+detailed_placement
+check_placement
+
 # Report at the slow corner with ideal clocks
 estimate_parasitics -placement
 report_design_area

@@ -57,6 +57,59 @@ foreach box $reserved_boxes {
   odb::dbObstruction_create $block $reserved_metal {*}$box
 }
 
+# Thin the via stacks in the middle channel
+# The broadcast bus runs the length of the middle channel, and a stack from the rails up to M7 under every
+# strap took most of the channel's horizontal tracks at its mouth. In the channel only every fourth strap
+# pair keeps its stacks, which still feeds each rail from M7 every 15.36 um.
+set south_top 0
+set north_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master_name} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set strap_pitch [expr {round($strap_m7_pitch * $dbu)}]
+# The top has no supply straps on M3 to M6, so every shape there belongs to a stack and goes with it.
+set stack_layers {M2 M3 M4 M5 M6}
+set pad_layers {M3 M4 M5 M6}
+set thinned 0
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+        set layers $stack_layers
+      } else {
+        set layer [[$box getTechLayer] getName]
+        set layers $pad_layers
+      }
+      if {$layer ni $layers} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y <= $south_top || $y >= $north_bottom} {
+        continue
+      }
+      if {(($x - $first_free) / $strap_pitch) % $channel_stack_every != 0} {
+        odb::dbSBox_destroy $box
+        incr thinned
+      }
+    }
+  }
+}
+puts "pdn: $thinned stack vias and pads taken out of the middle channel"
+
 # Check the reserved tracks
 # No M7 supply shape, via pads included, may come within a spacing of a reserved track.
 set reserved_x [lsort -integer [lmap box $reserved_boxes {expr {([lindex $box 0] + [lindex $box 2]) / 2}}]]

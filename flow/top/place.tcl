@@ -32,6 +32,14 @@ foreach inst [$block getInsts] {
 }
 puts "place: $kept synchronizer and TAP flip-flops kept as they are"
 
+# Put a buffer behind every input port and in front of every output port
+# The port buffering leaves out inputs under case analysis, so the test controls get theirs by hand.
+buffer_ports
+foreach name {test_mode scan_en} {
+  insert_buffer -net [[[$block findBTerm $name] getNet] getName] -buffer_cell $port_buffer_master \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
 # Repair slew, load, fanout and setup, then legalize
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -case_ports

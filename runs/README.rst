@@ -1,0 +1,31 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Slack is the
+worst of the functional mode at the slow corner unless a row says otherwise,
+and hold the worst over both modes at the fast corner. Figures taken before
+extraction come from the router's estimate on global routes. Lane rows give
+the worst register setup slack on extracted wires, because sign-off reads zero
+at the entry lockup latches, which borrow.
+
+=====================  =====  ==============  ===============  ========  =======  =======  ========  =====  =========
+Run                    Level  Lane views      Stage reached    WNS ps    TNS ns   Hold ps  Overflow  DRC    Area um2
+=====================  =====  ==============  ===============  ========  =======  =======  ========  =====  =========
+`top_stub_route`_      top    placeholder     detailed route   -148.7    -12.67   +6.9     0         326    6,388.6
+`top_first_route`_     top    lane            detailed route   -263.1    -3.57    +5.8     4 edges   32     5,255.6
+`top_eco_shorts`_      top    lane            ECO, failed      -10.4     -0.03    +6.2     0         56     5,435.5
+`top_channel_mouth`_   top    lane            detailed route   -33.6     -0.07    +7.4     0         0      5,313.5
+`top_mouth_capacity`_  top    lane            finish, GDS      +50.2     0        +9.9     0         0      5,259.6
+`lane_first_route`_    lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
+`lane_port_buffers`_   lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
+`lane_signoff`_        lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
+=====================  =====  ==============  ===============  ========  =======  =======  ========  =====  =========
+
+.. _top_stub_route: top_stub_route.rst
+.. _top_first_route: top_first_route.rst
+.. _top_eco_shorts: top_eco_shorts.rst
+.. _top_channel_mouth: top_channel_mouth.rst
+.. _top_mouth_capacity: top_mouth_capacity.rst
+.. _lane_first_route: lane_first_route.rst
+.. _lane_port_buffers: lane_port_buffers.rst
+.. _lane_signoff: lane_signoff.rst
