@@ -219,7 +219,7 @@ clean-lane:
 
 # Project checks beside sign-off, and the protocol models
 include scripts/checks.mk
-include model/murphi/model.mk
+-include model/murphi/model.mk
 
 # Continuous integration: the tests of the project's scripts, the bench with its mutants, the lane
 # through global placement with its equivalence and floorplan checks, and both levels' constraints
