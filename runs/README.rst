@@ -29,3 +29,9 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 .. _lane_first_route: lane_first_route.rst
 .. _lane_port_buffers: lane_port_buffers.rst
 .. _lane_signoff: lane_signoff.rst
+
+Two records stand outside the table: ``first_synthesis.rst`` (cell counts of
+both levels and the decisions they set) and ``ir_trial.rst`` (the top's
+grid-only IR trial on the bump map). ``signoff.csv`` holds the figures that
+sign-off recorded for the lane. ``pss_top_layout.png`` is drawn by
+``scripts/layout_picture.py`` from the GDS of ``top_mouth_capacity``.

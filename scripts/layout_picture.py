@@ -1,48 +1,37 @@
 # Layout picture
 
 import argparse
-import klayout.db as db
 import klayout.lay as lay
 
-parser = argparse.ArgumentParser(description="Write a PNG picture of a placed or routed layout")
-parser.add_argument("--def", dest="def_file", required=True)
-parser.add_argument("--lef", nargs="+", required=True)
+parser = argparse.ArgumentParser(description="Write a PNG picture of a GDS layout, metals only")
+parser.add_argument("--gds", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1200)
-parser.add_argument("--layers", nargs="+", default=["M1", "M2", "M3", "M4", "M5"])
+parser.add_argument("--layers", nargs="+", default=["20/0", "30/0", "40/0", "50/0", "60/0", "70/0"],
+                    help="GDS layers to show; the default is M2 to M7 of the kit's layer map")
 args = parser.parse_args()
 
-# Read the DEF with its LEF views
-options = db.LoadLayoutOptions()
-lefdef = options.lefdef_config
-lefdef.lef_files = args.lef
-lefdef.read_lef_with_def = False
-lefdef.produce_cell_outlines = True
-lefdef.cell_outline_layer = "OUTLINE"
-lefdef.produce_placement_blockages = False
-options.lefdef_config = lefdef
-layout = db.Layout()
-layout.read(args.def_file, options)
-print(f"picture: read {args.def_file}, top cell {layout.top_cell().name}")
-
-# Show cell outlines and the lower metals only
+# Load the layout with every level of hierarchy shown
 view = lay.LayoutView()
-view.load_layout(args.def_file, options, True)
+view.load_layout(args.gds, True)
 view.max_hier()
-shown = 0
-iterator = view.begin_layers()
-while not iterator.at_end():
-    node = iterator.current()
-    name = node.source_name if hasattr(node, "source_name") else ""
-    source = node.source
-    keep = any(source.startswith(layer) for layer in args.layers) or "OUTLINE" in source
-    node.visible = keep
-    shown += 1 if keep else 0
-    iterator.next()
-print(f"picture: {shown} layers shown")
+print(f"picture: read {args.gds}")
 
-box = layout.top_cell().bbox().to_dtype(layout.dbu)
-height = int(args.width * box.height() / box.width())
+# Show the chosen metals, hide the rest
+shown = 0
+node = view.begin_layers()
+while not node.at_end():
+    layer = node.current()
+    source = layer.source.split("@")[0]
+    layer.visible = source in args.layers
+    shown += 1 if layer.visible else 0
+    node.next()
+if shown == 0:
+    raise SystemExit(f"picture: none of the layers {args.layers} is in {args.gds}")
+
+# Write the whole top cell
+box = view.active_cellview().layout().top_cell().dbbox()
 view.zoom_box(box)
+height = int(args.width * box.height() / box.width())
 view.save_image(args.out, args.width, height)
-print(f"picture: wrote {args.out} ({args.width} x {height})")
+print(f"picture: {shown} layers shown, wrote {args.out} ({args.width} x {height})")
