@@ -582,7 +582,7 @@ from a register.
 Floorplan
 ---------
 
-The block is a rectangle of about 790 by 290 um. Lanes ``u_lane0`` to
+The block is a rectangle of 773.5 by 283.2 um (derived under `Derived sizes`_). Lanes ``u_lane0`` to
 ``u_lane3`` form the south row from west to east in orientation R0, and
 ``u_lane4`` to ``u_lane7`` the north row in MX, so both rows turn their inner
 edge toward the middle channel. Every channel between lanes is at most 12 um.
@@ -609,7 +609,7 @@ for the chip's beam-data return bus and is blocked in the layout. M8 and M9
 carry only the supply mesh, fed from bumps on a 50 um grid with VDD and VSS in
 a checkerboard.
 
-A lane is about 175 by 110 um. Its inner edge holds the ``in_*`` pins and the
+A lane is 172.1 by 108.0 um. Its inner edge holds the ``in_*`` pins and the
 clock pin at its centre, and its outer edge the ``out_*`` pins. The side edges
 hold ``cfg_*``, ``bist_*`` and ``scan_*``. The eight boundary macros stand in a
 row along the outer edge, four on each side of a centre gap that holds the
@@ -637,6 +637,32 @@ Skew                          100 ps across the hierarchy
 Hold buffers                  Under 10% of cell area
 Vt                            LVT for flip-flops and the clock tree, SLVT on critical paths, at most
                               35% of cells
-MBIST                         About 8,800 of the 20,000 core cycles allowed
+MBIST                         8,715 of the 20,000 core cycles allowed
 Throughput                    One row every 64 cycles on every link while the stream flows
 ============================  =====================================================================
+
+Derived sizes
+~~~~~~~~~~~~~
+
+The lane outline follows from its area at 53% utilization. The ten macros
+take 6,086 um2 (eight of 16.72 x 42 um and two of 8.36 x 28 um), and the
+synthesized lane with scan flip-flops about 3,100 um2 of cells and taps, so
+the core needs about 17,400 um2. The width is set by the macro row: eight
+macros of 16.72 um, four pin channels of 5 um and a centre gap of 14 um give
+167.8 um of core, and with a 2.16 um margin the lane is 172.1 by 108.0 um.
+
+The block outline follows from the lanes and the regions around them: four
+lanes of 172.1 um, three channels of 11.5 um, a west column of 20 um and an
+east column of 30 um give 773.5 um; two lanes of 108.0 um, a middle channel of
+12 um and bands of 25 and 30 um give 283.2 um. The regions' widths come from
+the bits that cross them: the middle channel carries the 128-bit broadcast
+with 7 common and 64 lane tag bits and the eight ``in_hold`` returns, and the
+north band carries four 129-bit links with their readies at its east end.
+
+The boundary-bank read has 909 ps for 218 ps of macro clock to output with a
+10% derate (240 ps), the merge select of about 82 ps, the wire from the
+macro pair to the merge register, setup and 27 ps of uncertainty, which
+leaves more than 400 ps for the wire. The MBIST run is 17 x 256 x 2 = 8,704
+operations plus 11 cycles of pipeline and control, 8,715 cycles against the
+20,000 allowed. The IR limit of 3% at 1.25 times peak power is 2.4% at peak,
+shared as 1.8% in the top and 0.6% in the lane.
