@@ -128,12 +128,16 @@ set_output_delay {*}$core_outside -max $scan_share $scan_out
 set_output_delay {*}$core_outside -min 0 $scan_out
 
 # Core reset in test mode
-# Scan controls the reset through the synchronizer's bypass, on the core clock with 40% of its period outside
-# the block. In the functional and BIST modes the reset is asynchronous and is bounded below instead.
-if {$mode in {shift capture}} {
+# Scan controls the reset through the synchronizer's bypass while shifting, on the core clock with 40% of its
+# period outside the block. At-speed capture holds both resets inactive, since only patterns at the shift clock
+# drive them. In the functional and BIST modes the reset is asynchronous and is bounded below instead.
+if {$mode eq "shift"} {
   set reset_share [expr {0.4 * $clk_period}]
   set_input_delay {*}$core_outside -max $reset_share [get_ports rst_n]
   set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+}
+if {$mode eq "capture"} {
+  set_case_analysis 1 [get_ports {rst_n presetn}] ;# resets held inactive during at-speed capture
 }
 if {$mode ne "shift"} {
   set_false_path -from $scan_in ;# scan data is only shifted, at the shift clock, which shift mode times
@@ -149,7 +153,7 @@ set_input_delay {*}$apb_outside -max $apb_share $apb_in
 set_input_delay {*}$apb_outside -min 0 $apb_in
 set_output_delay {*}$apb_outside -max $apb_share $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
-if {$mode in {shift capture}} {
+if {$mode eq "shift"} {
   set_input_delay {*}$apb_outside -max [expr {0.4 * $pclk_period}] [get_ports presetn]
   set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
 }
@@ -168,8 +172,8 @@ set_output_delay {*}$tap_outside -min 0 $tap_out
 # Each reset pin clears its synchronizer (the TAP's flops directly), which releases on its own clock, so the
 # pin has no clock of its own. Its bound is one period of the clock that it resets. That also covers the
 # assertion path through the flops' asynchronous clear to the gated handshake outputs, which keep their port
-# budget within it. Hold does not apply. In shift and capture the core and APB resets bypass their
-# synchronizers and are timed above.
+# budget within it. Hold does not apply. In shift the core and APB resets bypass their synchronizers and are
+# timed above, and in capture they are held.
 set async_resets [list trst_n $tck_period]
 if {$mode in {func mbist}} {
   lappend async_resets rst_n $clk_period presetn $pclk_period

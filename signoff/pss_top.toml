@@ -3,18 +3,20 @@ include = ["signoff/pss_top.limits.toml", "signoff/pss_top.power.toml"]
 design = "design.json"
 patience = 3
 
-# The lane views; a run on the placeholder abstract names its files with -D
+# The lane views and the top's own results; a run on the placeholder abstract or on a kept copy names its
+# files with -D
 [vars]
 lane_lef = "build/pss_lane/abstract/pss_lane.lef"
 lane_slow = "build/pss_lane/abstract/pss_lane_slow.lib"
 lane_typical = "build/pss_lane/abstract/pss_lane_typical.lib"
 lane_fast = "build/pss_lane/abstract/pss_lane_fast.lib"
 lane_gds = "build/pss_lane/finish/pss_lane.gds"
+netlist = "build/pss_top/synth/pss_top.v"
 top_def = "build/pss_top/finish/pss_top.def"
 top_gds = "build/pss_top/gds/pss_top.gds"
 
 [files]
-synth = "build/pss_top/synth/pss_top.v"
+synth = "$netlist"
 def = "$top_def"
 gds = "$top_gds"
 
@@ -77,15 +79,15 @@ modes = ["shift", "capture"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# Core and APB resets, which scan drives through the synchronizers' bypass in the test modes
+# Core and APB resets, which scan drives through the synchronizers' bypass while shifting
 [[timing.port]]
 name = "rst_n"
-modes = ["shift", "capture"]
+modes = ["shift"]
 input_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = "presetn"
-modes = ["shift", "capture"]
+modes = ["shift"]
 input_pct = [0.0, 40.0]
 
 # TAP, on 40% of the TCK period outside the block
@@ -151,7 +153,7 @@ reason = "the core and APB resets assert at once and release through two-flop sy
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift", "capture"]
-reason = "in test mode the core and APB resets bypass their synchronizers, so that scan controls them as data on the shift clock"
+reason = "in test mode the core and APB resets bypass their synchronizers, so that scan controls them as data on the shift clock; at-speed capture holds them inactive"
 
 [[crossing]]
 scheme = "other"

@@ -42,7 +42,7 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d limit violations, %d 
 if {$setup_worst < 0 || $hold_worst < 0 || $limits > 0} {
   set before [net_pins]
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin

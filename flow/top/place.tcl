@@ -42,7 +42,7 @@ foreach name {test_mode scan_en} {
 
 # Repair slew, load, fanout and setup, then legalize
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length -case_ports
+repair_design -max_wire_length $max_wire_length -case_ports -slew_margin $slew_margin
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -17,7 +17,7 @@ stage_figures route_global_first
 
 # Repair on the global routes, and route the changed nets again
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

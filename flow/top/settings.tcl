@@ -85,5 +85,7 @@ set lockup_master DLLx1_ASAP7_75t_L
 set port_buffer_master BUFx2_ASAP7_75t_L
 
 # Placement
+# Repairs keep a margin on the slew limit, since sign-off's extraction reads the long scan enable nets slower.
 set place_density 0.60
+set slew_margin 15
 set max_wire_length 160
