@@ -1,5 +1,8 @@
 # Protocol models
 
+# Keep the including makefile's default goal
+MODEL_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
 MODEL_DIR          := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 MODEL_BUILD        ?= build/murphi
@@ -97,3 +100,5 @@ $(MODEL_WEAK:%=model-weak-%): model-weak-%: $(MODEL_BUILD)/weak/%.checker
 	else \
 	  echo "model $*: FAIL, the weaker rule did not give the expected error"; exit 1; \
 	fi
+
+.DEFAULT_GOAL := $(MODEL_DEFAULT_GOAL)
