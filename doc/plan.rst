@@ -158,8 +158,12 @@ Pipeline and latency
 A beat accepted on the pixel link at clock edge ``n`` is presented on every
 beam link during the cycle that ends with edge ``n+12``, and is taken at that
 edge when the link's ready is high. The latency of 12 cycles is identical on
-all eight links and holds for every beat accepted while no link applies
-backpressure.
+all eight links. It holds for every beat accepted after the last restart of
+the splitter, provided no link holds its ready low from then until every link
+has taken the beat. A beat accepted just after a link's ready falls can be
+late even though every ready was high in its own acceptance cycle, because the
+stop reaches the splitter only after the registered ready loop; the protocol
+models show that case.
 
 =====  ================================================  ================
 Stage  Register                                          Place
