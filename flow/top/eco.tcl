@@ -31,7 +31,7 @@ proc net_pins {} {
   return $pins
 }
 
-# Repair slew, load, setup and hold where any of them fails
+# Repair slew, load, setup and hold where any of them fails, or hold is left with less than its margin
 set setup_worst [sta::worst_slack -max]
 set hold_worst [sta::worst_slack -min]
 set limits [sta::max_slew_violation_count]
@@ -39,7 +39,7 @@ set limits [expr {$limits + [sta::max_capacitance_violation_count] + [sta::max_f
 set route_violations [lindex [split [string trim [read [open [file dirname [flow_setting FLOW_IN]]/route_violations.txt]]] :] 1]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d limit violations, %d router violations" \
   $setup_worst $hold_worst $limits $route_violations]
-if {$setup_worst < 0 || $hold_worst < 0 || $limits > 0} {
+if {$setup_worst < 0 || $hold_worst < $hold_margin || $limits > 0} {
   set before [net_pins]
   global_route -start_incremental
   repair_design -slew_margin $slew_margin

@@ -14,7 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # M8 and M9 carry nothing but this mesh, so their straps are as wide as the spacing rules allow at a 5 um
 # pair pitch, ten pairs to a bump pitch. The M7 straps are single wires on the two free tracks between
-# reserved ones, one pair every 20 track triples, and join the cell rails through via stacks from M2.
+# reserved ones, one pair every 20 track triples, and join the cell rails through via stacks from M2. They run
+# out to the die edge, past the rows, so that the vias up to the outermost M8 straps keep their M7 enclosure.
 # pdngen measures the offset to the first strap's centre, and the first strap (VSS) goes on the first free
 # track.
 set reserved_metal [$tech findLayer $reserved_layer]
@@ -24,7 +25,7 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with GROUND -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing -pitch $strap_m7_pitch \
-  -offset $m7_offset
+  -offset $m7_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset $mesh_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \

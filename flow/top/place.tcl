@@ -33,11 +33,28 @@ foreach inst [$block getInsts] {
 puts "place: $kept synchronizer and TAP flip-flops kept as they are"
 
 # Put a buffer behind every input port and in front of every output port
-# The port buffering leaves out inputs under case analysis, so the test controls get theirs by hand.
+# The port buffering leaves out inputs under case analysis and the APB reset, so every input that still meets
+# logic other than one buffer gets its buffer by hand.
 buffer_ports
-foreach name {test_mode scan_en} {
-  insert_buffer -net [[[$block findBTerm $name] getNet] getName] -buffer_cell $port_buffer_master \
-    -buffer_name ${name}_buffer -net_name ${name}_buffered
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+      [$port getName] in {clk pclk tck}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first_load [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$first_load getMaster] getName]]} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9]+} [$port getName] _]
+  insert_buffer -net [get_nets -of_objects [get_ports [$port getName]]] -buffer_cell $port_buffer_master \
+    -buffer_name ${name}_buffer \
+    -net_name ${name}_buffered
+  puts "place: [$port getName] buffered by hand"
 }
 
 # Repair slew, load, fanout and setup, then legalize

@@ -53,13 +53,27 @@ set bump_pad 20.0
 set bump_point_step 5.0
 set supply_volts 0.70
 
+# Scan
+# The chain counts come from the package, and each top chain may hold at most 480 flip-flops.
+set scan_package rtl/pss_pkg.sv
+set chain_max 480
+set lockup_master DLLx1_ASAP7_75t_L
+set port_buffer_master BUFx2_ASAP7_75t_L
+
+# Placement
+# Repairs keep a margin on the slew limit, since sign-off's extraction reads the long scan enable nets slower.
+set place_density 0.60
+set slew_margin 15
+set max_wire_length 160
+
 # Clock tree
-# LVT buffers, wires estimated on M5, and a skew limit that leaves the lanes' own trees room within the
-# specification's 100 ps across the hierarchy
+# LVT buffers, wires estimated on M5, and a tight skew limit: the port budgets count from the mean arrival at
+# the registers, so a port register that the tree reaches early pays the difference in hold padding and then in
+# setup, and the lanes' own trees need room within the specification's 100 ps across the hierarchy.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
-set clock_max_skew 50
+set clock_max_skew 25
 set clock_cluster_size 24
 set hold_margin 5
 
@@ -76,16 +90,3 @@ set route_congestion_rounds 100
 
 # Finish
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-
-# Scan
-# The chain counts come from the package, and each top chain may hold at most 480 flip-flops.
-set scan_package rtl/pss_pkg.sv
-set chain_max 480
-set lockup_master DLLx1_ASAP7_75t_L
-set port_buffer_master BUFx2_ASAP7_75t_L
-
-# Placement
-# Repairs keep a margin on the slew limit, since sign-off's extraction reads the long scan enable nets slower.
-set place_density 0.60
-set slew_margin 15
-set max_wire_length 160
