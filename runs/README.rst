@@ -17,6 +17,7 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 `top_channel_mouth`_   top    lane            detailed route   -33.6     -0.07    +7.4     0         0      5,313.5
 `top_mouth_capacity`_  top    lane            finish, GDS      +50.2     0        +9.9     0         0      5,259.6
 `top_capture_reset`_   top    lane            finish, GDS      +0.9      0        +10.3    0         0      5,513.7
+`top_signoff`_         top    lane            sign-off, fail   -9.9      -0.06    +10.1    0         26     5,513.7
 `lane_first_route`_    lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
 `lane_port_buffers`_   lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
 `lane_signoff`_        lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
@@ -28,6 +29,7 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 .. _top_channel_mouth: top_channel_mouth.rst
 .. _top_mouth_capacity: top_mouth_capacity.rst
 .. _top_capture_reset: top_capture_reset.rst
+.. _top_signoff: top_signoff.rst
 .. _lane_first_route: lane_first_route.rst
 .. _lane_port_buffers: lane_port_buffers.rst
 .. _lane_signoff: lane_signoff.rst
