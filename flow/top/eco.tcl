@@ -9,6 +9,18 @@ set_propagated_clock [all_clocks]
 source flow/top/figures.tcl
 source flow/top/detail_route.tcl
 
+# Start the core clock's inputs earlier for hold, as the whole block's mean arrival does
+# With the lanes flat, the mean clock arrival over every register of the block comes 21.4 ps before the top's
+# own at the fast corner (run top_flat_ports), so the inputs' hold window opens that much earlier than the top
+# alone shows. Each scene's constraints belong to its mode, so one scene a mode is enough.
+set port_hold_offset 25
+set port_hold_inputs {func {pix_valid pix_data[*] beam*_ready} shift {pix_valid pix_data[*] beam*_ready scan_in[*] rst_n}}
+foreach {mode ports} $port_hold_inputs {
+  set_scene ${mode}_fast
+  set_input_delay -min [expr {-$port_hold_offset}] {*}[at_mean_arrival clk] [get_ports $ports]
+}
+set_scene func_slow
+
 # Time the routed design on extracted wires
 time_extracted $reports/eco_before.spef
 stage_figures eco_before
