@@ -221,14 +221,14 @@ clean-lane:
 include scripts/checks.mk
 -include model/murphi/model.mk
 
-# Continuous integration: the tests of the project's scripts, the bench with its mutants, the lane
+# Continuous integration: the tests of the project's scripts, the bench with its coverage and mutants, the lane
 # through global placement with its equivalence and floorplan checks, and both levels' constraints
 # held to sign-off early (the top's on a netlist synthesized against views of the placed lane)
 CI_OUT := $(BUILD)/signoff/ci
 .PHONY: ci ci-bench ci-lane ci-early
 ci: test ci-bench ci-lane ci-early
 ci-bench:
-	signoff run signoff/pss_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)-bench
+	signoff run signoff/pss_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)-bench
 ci-lane: lane-gplace lane-equiv-gplace check-floorplan-gplace
 ci-early: lane-gplace
 	signoff run signoff/pss_lane.toml --early $(BUILD)/pss_lane/gplace/pss_lane.def --out $(CI_OUT)-lane-early
