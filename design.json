@@ -86,7 +86,10 @@
       "+test=config",
       "+test=pause_race",
       "+test=mbist",
-      "+test=mbist_abort"
+      "+test=mbist_abort",
+      "+test=mbist_stop",
+      "+test=mbist_bits +round=0",
+      "+test=mbist_bits +round=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -82,7 +82,9 @@ First review
        links idle during a run; ``trst_n`` aborts; records carry done and
        aborted.
      - ``test=mbist``: start while streaming, early read, injected faults;
-       ``test=mbist_abort``: TAP reset and Test-Logic-Reset in mid-run.
+       ``test=mbist_abort``: TAP reset and Test-Logic-Reset in mid-run;
+       ``test=mbist_stop``: TAP resets on consecutive cycles around a failing
+       read, core reset in mid-run, a clean run after each.
    * - DR-09
      - serious
      - With eight distinct offsets no lane delivers a row every 64 cycles over

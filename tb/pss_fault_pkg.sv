@@ -4,7 +4,7 @@ package pss_fault_pkg;
 
   localparam int FAULT_LANES  = 8;
   localparam int FAULT_MACROS = 10;
-  localparam int FAULT_SLOTS  = 2;
+  localparam int FAULT_SLOTS  = 8;
   localparam int MACRO_LINE_LOW  = 8;
   localparam int MACRO_LINE_HIGH = 9;
 
@@ -12,7 +12,7 @@ package pss_fault_pkg;
   // AND of the two cells, so it shows only where the two bits differ.
   typedef enum bit [1:0] {FAULT_NONE, FAULT_STUCK, FAULT_BRIDGE} fault_kind_t;
 
-  // Up to two faults in each lane macro
+  // Up to eight faults in each lane macro
   fault_kind_t fault_kind    [FAULT_LANES][FAULT_MACROS][FAULT_SLOTS];
   bit [7:0]    fault_address [FAULT_LANES][FAULT_MACROS][FAULT_SLOTS];
   bit [5:0]    fault_bit     [FAULT_LANES][FAULT_MACROS][FAULT_SLOTS];

@@ -1134,6 +1134,227 @@ module pss_tb;
     end
   endtask
 
+  // Lowest failing bit and stopped runs
+
+  localparam int BIT_ROUNDS = 4;
+  localparam int BIT_ROUNDS_A_RUN = 2;
+  localparam int FIRST_FAIL_CYCLES = 600;
+  localparam int STOP_STEPS = 6;
+  localparam int STOP_FIRST = 271;
+  localparam int STOP_OFFSET = -3;
+  localparam int TWIN_ADDRESS = 2;
+  localparam int TWIN_LINE_ADDRESS = 34;
+
+  // Fail one word of every macro at a lowest bit that lanes step by 5, rounds by 4 and macros by 56, and at
+  // one bit in each higher half of the bit search along its path, so that every choice of the search is
+  // made. Four rounds put the lowest failing bit of each macro index on 32 positions, both odd and even. The
+  // words lie below address 32, so each first failing read falls early in the first March element.
+  function automatic void fault_lowest_bits(input int round,
+                                            output logic [RECORD_BITS-1:0] expected [LANES][LANE_MACROS]);
+    cell_fault_t faults [$];
+    int low;
+    int above;
+    int address;
+    bit value;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int macro = 0; macro < LANE_MACROS; macro++) begin
+        low = (4 * round + 5 * lane + 56 * macro) % 64;
+        address = (5 * round + 3 * lane + macro) % 32;
+        value = (round + lane + macro) % 2 == 0;
+        faults = {pss_ref_mbist::stuck(address, low, value)};
+        for (int level = 0; level < 6; level++)
+          if (((low >> level) & 1) == 0) begin
+            above = (low & ~((2 << level) - 1)) | (1 << level) | $urandom_range(0, (1 << level) - 1);
+            faults.push_back(pss_ref_mbist::stuck(address, above, value));
+          end
+        inject(lane, macro, faults, expected);
+      end
+  endfunction
+
+  // Compare a record with the model's, leaving out done while the run may still be going
+  task automatic expect_record(input int lane, input int macro, input logic [RECORD_BITS-1:0] expected);
+    mbist_response_t response;
+    logic [RECORD_BITS-1:0] mask;
+    u_tap.mbist_query(select_of(lane, macro), response);
+    mask = '1;
+    if (response.state == MBIST_RUNNING)
+      mask[RECORD_DONE] = 0;
+    else if (response.state != MBIST_DONE)
+      fail($sformatf("MBIST state %0d while reading lane %0d macro %0d, expected running or done", response.state,
+                     lane, macro));
+    if ((response.record & mask) !== (expected & mask))
+      fail($sformatf("MBIST record of lane %0d macro %0d: 0x%05h, expected 0x%05h (state %0d)", lane, macro,
+                     response.record, expected, response.state));
+  endtask
+
+  // Runs that move the lowest failing bit of every macro, two rounds a run from the round that +round= gives
+  task automatic test_mbist_bits();
+    logic [RECORD_BITS-1:0] expected [LANES][LANE_MACROS];
+    mbist_response_t response;
+    longint start_command;
+    int first;
+
+    if (!$value$plusargs("round=%d", first))
+      first = 0;
+    if (first < 0 || first + BIT_ROUNDS_A_RUN > BIT_ROUNDS)
+      fail($sformatf("testbench: +round=%0d leaves rounds 0 to %0d", first, BIT_ROUNDS - 1));
+    u_tap.reset_by_tms();
+    for (int round = first; round < first + BIT_ROUNDS_A_RUN; round++) begin
+      pss_fault_pkg::clear_faults();
+      fault_lowest_bits(round, expected);
+      $display("[%0d] MBIST round %0d of lowest failing bits", cycle, round);
+      u_tap.mbist_command(1, select_of(0, 0));
+      start_command = u_tap.command_cycle;
+      while (cycle < start_command + FIRST_FAIL_CYCLES)
+        tick();
+
+      // Read every record
+      for (int lane = 0; lane < LANES; lane++)
+        for (int macro = 0; macro < LANE_MACROS; macro++)
+          expect_record(lane, macro, expected[lane][macro]);
+      wait_mbist_done(response);
+      if (response.all_passed)
+        fail($sformatf("MBIST round %0d reports every record passed with faulty cells present", round));
+    end
+    pss_fault_pkg::clear_faults();
+  endtask
+
+  // Give every boundary macro of a lane the same faulty cell, and both line-buffer macros another. The
+  // first failing reads of both kinds fall in the same cycle, at operation 268 of the March.
+  function automatic void fault_twins(output logic [RECORD_BITS-1:0] expected [LANES][LANE_MACROS]);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int macro = 0; macro < LANE_MACROS; macro++)
+        if (macro < BOUNDARY_MACROS)
+          inject(lane, macro, {pss_ref_mbist::stuck(TWIN_ADDRESS, 9 + lane, 1)}, expected);
+        else
+          inject(lane, macro, {pss_ref_mbist::stuck(TWIN_LINE_ADDRESS, 40 - lane, 1)}, expected);
+  endfunction
+
+  // Pulse trst_n just after a core clock edge, so that the run stops at a known cycle
+  task automatic tap_reset_at(input longint at);
+    while (cycle < at)
+      tick();
+    trst_n = 0;
+    u_tap.tms = 1;
+    #(tck_period * 2);
+    trst_n = 1;
+    u_tap.step(0);
+  endtask
+
+  // Read the records of one lane after a stop. The macros of a lane are tested in parallel and hold the
+  // same faulty cell, so they must show the same record, which either has not met the cell yet or names it.
+  task automatic check_twins(input int lane, input logic [RECORD_BITS-1:0] expected [LANES][LANE_MACROS],
+                             input int state, output bit failed, output int cycles);
+    mbist_response_t response;
+    logic [RECORD_BITS-1:0] first;
+    logic [RECORD_BITS-1:0] named;
+    logic [RECORD_BITS-1:0] unmet;
+    failed = 0;
+    for (int macro = 0; macro < LANE_MACROS; macro++) begin
+      u_tap.mbist_query(select_of(lane, macro), response, macro == 0);
+      if (macro == 0)
+        cycles = response.cycles;
+      if (response.state != state)
+        fail($sformatf("MBIST state %0d after a stop, expected %0d", response.state, state));
+      named = expected[lane][macro];
+      named[RECORD_DONE] = 0;
+      named[RECORD_ABORTED] = 1;
+      unmet = '0;
+      unmet[RECORD_ABORTED] = 1;
+      if (response.record !== named && response.record !== unmet)
+        fail($sformatf("MBIST record of lane %0d macro %0d: 0x%05h after a stop, expected 0x%05h or 0x%05h", lane,
+                       macro, response.record, unmet, named));
+      if (macro == 0 || macro == BOUNDARY_MACROS)
+        first = response.record;
+      else if (response.record !== first)
+        fail($sformatf("MBIST record of lane %0d macro %0d: 0x%05h, but its twin macro %0d shows 0x%05h", lane,
+                       macro, response.record, macro < BOUNDARY_MACROS ? 0 : BOUNDARY_MACROS, first));
+      if (macro == 0)
+        failed = response.record[RECORD_FAIL];
+    end
+  endtask
+
+  // Stop runs around a failing read, by TAP reset and by core reset, then run clean
+  task automatic test_mbist_stop();
+    logic [RECORD_BITS-1:0] expected [LANES][LANE_MACROS];
+    mbist_response_t response;
+    bit failed [$];
+    int cycles [$];
+    bit stop_failed;
+    int stop_cycles;
+    int target;
+    int offset;
+    int tries;
+    bit hit [STOP_STEPS];
+    int first_found;
+
+    u_tap.reset_by_tms();
+    fault_twins(expected);
+
+    // Stop at each run length in turn. The start crosses from TCK, so the run length that a stop delay
+    // gives can change by a cycle; learn it and try again.
+    offset = STOP_OFFSET;
+    for (int step = 0; step < STOP_STEPS; step++) begin
+      target = STOP_FIRST + step;
+      for (tries = 0; tries < 4 && !hit[step]; tries++) begin
+        u_tap.mbist_command(1, select_of(0, 0));
+        tap_reset_at(u_tap.command_cycle + target - offset);
+        check_twins(0, expected, MBIST_ABORTED, stop_failed, stop_cycles);
+        offset = stop_cycles - target + offset;
+        failed.push_back(stop_failed);
+        cycles.push_back(stop_cycles);
+        hit[step] = stop_cycles == target;
+        if (stop_failed)
+          $display("[%0d] MBIST stopped after %0d cycles, failing cell recorded", cycle, stop_cycles);
+        else
+          $display("[%0d] MBIST stopped after %0d cycles, failing cell not reached", cycle, stop_cycles);
+      end
+      if (!hit[step])
+        fail($sformatf("testbench: no MBIST run stopped after %0d cycles", target));
+    end
+    check_twins(7, expected, MBIST_ABORTED, stop_failed, stop_cycles);
+
+    // A later stop has seen every read that an earlier one saw
+    first_found = -1;
+    foreach (cycles[index])
+      if (failed[index] && (first_found < 0 || cycles[index] < first_found))
+        first_found = cycles[index];
+    foreach (cycles[index])
+      if (!failed[index] && first_found >= 0 && cycles[index] > first_found)
+        fail($sformatf("a stop after %0d cycles recorded the failing cell, but a stop after %0d cycles did not",
+                       first_found, cycles[index]));
+
+    // Check that the stops fell on both sides of the failing read, two or more before it
+    if (first_found < STOP_FIRST + 2 || first_found >= STOP_FIRST + STOP_STEPS)
+      fail($sformatf("testbench: the failing cell was first recorded by a stop after %0d cycles, outside %0d to %0d",
+                     first_found, STOP_FIRST + 2, STOP_FIRST + STOP_STEPS - 1));
+
+    // Clean run after the stops
+    pss_fault_pkg::clear_faults();
+    u_tap.mbist_command(1, select_of(0, 0));
+    wait_mbist_done(response);
+    if (!response.all_passed)
+      fail("a clean MBIST run after stopped runs does not report every record passed");
+
+    // Core reset in the middle of a run with faults
+    fault_twins(expected);
+    u_tap.mbist_command(1, select_of(0, 0));
+    wait_cycles(3_000);
+    core_reset(4);
+    wait_cycles(20);
+    for (int macro = 0; macro < LANE_MACROS; macro++)
+      expect_mbist(0, macro, MBIST_IDLE, '0, response);
+    expect_mbist(7, 3, MBIST_IDLE, '0, response);
+    pss_fault_pkg::clear_faults();
+    u_tap.mbist_command(1, select_of(0, 0));
+    wait_mbist_done(response);
+    if (!response.all_passed)
+      fail("a clean MBIST run after a core reset does not report every record passed");
+    if (response.cycles != MBIST_CYCLES)
+      fail($sformatf("a clean MBIST run after a core reset took %0d cycles, expected %0d", response.cycles,
+                     MBIST_CYCLES));
+  endtask
+
   // Pause decisions that race the rasterizer, and a stall at a frame end
   task automatic test_pause_race();
     stripe_config_t settings;
@@ -1220,7 +1441,7 @@ module pss_tb;
       pclk_period = 10.0;
     // Run the MBIST tests on a fast TCK by default, since they read every record through the TAP
     if (!$value$plusargs("tck_ns=%f", tck_period))
-      tck_period = (test_name == "mbist" || test_name == "mbist_abort") ? 5.0 : 40.0;
+      tck_period = (test_name.substr(0, 4) == "mbist") ? 5.0 : 40.0;
     void'($urandom(seed));
     $display("test %s, seed %0d, clk %.5f ns, pclk %.1f ns, tck %.1f ns", test_name, seed, clk_period,
              pclk_period, tck_period);
@@ -1250,6 +1471,8 @@ module pss_tb;
       "config":       test_config();
       "mbist":        test_mbist();
       "mbist_abort":  test_mbist_abort();
+      "mbist_bits":   test_mbist_bits();
+      "mbist_stop":   test_mbist_stop();
       "pause_race":   test_pause_race();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

@@ -27,6 +27,7 @@ module pss_tb_tap
   tap_state_t    state;
   bit            checking;
   longint        command_cycle;
+  longint        fall_cycle;
 
   // One request at a time from the tests
   request_kind_t request_kind;
@@ -43,6 +44,7 @@ module pss_tb_tap
     state = TEST_LOGIC_RESET;
     checking = 0;
     command_cycle = 0;
+    fall_cycle = 0;
     requested = 0;
     served = 0;
   end
@@ -88,6 +90,7 @@ module pss_tb_tap
   // Clock TMS and TDI in, and TDO out
   task automatic clock(input logic mode, input logic data, output logic data_out);
     @(negedge tck);
+    fall_cycle = cycle;
     tms = mode;
     tdi = data;
     @(posedge tck);
@@ -186,12 +189,13 @@ module pss_tb_tap
     served++;
   end
 
-  // Send an MBIST command and give the core time to answer, noting the cycle just after its Update-DR
+  // Send an MBIST command and give the core time to answer, noting the core cycle of the falling TCK edge in
+  // Update-DR, where the command leaves the TAP
   task automatic mbist_command(input bit start, input logic [6:0] select);
     logic [63:0] captured;
     shift_ir(IR_MBIST_CMD);
     shift_dr({56'b0, start, select}, 8, captured);
-    command_cycle = cycle;
+    command_cycle = fall_cycle;
     if (captured[7:0] !== 8'b0)
       fail($sformatf("MBIST_CMD captured %b, expected 0", captured[7:0]));
     idle(COMMAND_IDLE + 2);
