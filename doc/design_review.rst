@@ -188,3 +188,56 @@ Second review
        released.
      - ``test=resets`` and ``test=mbist_abort``: TMS 0, 1, 0, 0 straight
        after release reaches Shift-DR and reads IDCODE.
+
+Mutants the bench cannot catch
+------------------------------
+
+The bench answers every surviving mutant of the mutation check with a test
+where a port shows the change. The mutants below change nothing that the
+specification defines at the ports, so they survive every run. Each row gives
+the rule that would make the change observable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 36 30
+
+   * - Level
+     - Change
+     - Why no port shows it
+     - Rule that would show it
+   * - Lane
+     - A rising ``bist_run`` no longer clears the records, only
+       ``bist_clear`` does.
+     - The MBIST controller pulses ``bist_clear`` when the start command
+       arrives and raises ``bist_run`` at least 8 cycles later. No engine
+       runs in between, so the records are already clear.
+     - A lane port rule that a rising ``bist_run`` clears every record,
+       checked by a bench that drives a lane alone.
+   * - Lane
+     - The registered ``bist_run`` of the lane, or the compare register of a
+       checker, loses its reset.
+     - The lane takes its reset from the core synchronizer, which holds it
+       low for at least two clock edges, and the second edge clears what the
+       first left. Test mode bypasses the synchronizer, but no MBIST run is
+       defined there.
+     - A lane port rule that one cycle of ``rst_n`` low returns the lane to
+       reset, checked by a bench that drives a lane alone.
+   * - Top
+     - The core reset synchronizer releases one cycle early.
+     - Every event after the release that reaches a port passes the snapshot
+       handshake through ``pclk`` or a command through ``tck``, and the
+       specification gives that delay only as about 40 core cycles.
+     - The exact number of ``clk`` edges from the release of ``rst_n`` to the
+       rise of the snapshot request, and the handshake's delay in edges of
+       both clocks, so that the bench can predict the cycle in which
+       ``pix_ready`` rises for each phase of ``pclk``.
+   * - Top
+     - The core copies the shadow in every cycle in which it sees the
+       acknowledge, not only while it requests.
+     - The shadow changes only while the request is high and the acknowledge
+       low, so every further copy loads the same values. After a core reset
+       that meets a high acknowledge the snapshot holds the last shadow
+       instead of the reset values until the next handshake, but no beat
+       passes the lanes in that time.
+     - None at the ports. The lanes' settings inputs would have to be
+       observable, or the beam data defined while valid is low.
