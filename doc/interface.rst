@@ -151,7 +151,8 @@ Bits    MBIST_RESULT
 26      Record: done
 27      Every record of every lane passed (state done only)
 31:28   0
-47:32   Core cycles of the last run, saturating at 65,535
+47:32   Core cycles of the last run, from its start to done or to the stop of
+        an aborted run, saturating at 65,535
 ======  ====================================================================
 
 Lane macros 0 to 7 are the boundary macros (bank 0 low and high of pair 0,

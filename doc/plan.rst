@@ -525,7 +525,8 @@ Bits    MBIST_RESULT field
 26:10   Record of the selected macro
 27      Every record passed (meaningful in state done)
 31:28   0
-47:32   Core cycles of the last run, from its start to done
+47:32   Core cycles of the last run, from its start to done, or to the stop
+        of an aborted run
 ======  ================================================================
 
 Selects that name no macro (macro field above 9) return a record of zeros.
