@@ -18,6 +18,8 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 `top_mouth_capacity`_  top    lane            finish, GDS      +50.2     0        +9.9     0         0      5,259.6
 `top_capture_reset`_   top    lane            finish, GDS      +0.9      0        +10.3    0         0      5,513.7
 `top_signoff`_         top    lane            sign-off, fail   -9.9      -0.06    +10.1    0         26     5,513.7
+`top_signoff_open`_    top    lane            sign-off, open   +48.2     0        +9.9     0         0      5,511.4
+`top_flat_ports`_      top    lane            ECO, flat time   +32.9     0        +10.0    0         0      5,526.2
 `lane_first_route`_    lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
 `lane_port_buffers`_   lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
 `lane_signoff`_        lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
@@ -30,6 +32,8 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 .. _top_mouth_capacity: top_mouth_capacity.rst
 .. _top_capture_reset: top_capture_reset.rst
 .. _top_signoff: top_signoff.rst
+.. _top_signoff_open: top_signoff_open.rst
+.. _top_flat_ports: top_flat_ports.rst
 .. _lane_first_route: lane_first_route.rst
 .. _lane_port_buffers: lane_port_buffers.rst
 .. _lane_signoff: lane_signoff.rst
