@@ -100,7 +100,10 @@ them (``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` below
 parasitics for its own instance. Set ``FLAT_TOP`` and ``FLAT_LANE`` to read
 another folder. Every mode of the top's constraints is timed at the slow and
 the fast corner, one session each, with clocks propagated and the port budgets
-counted from the mean clock arrival, as the sign-off command does.
+counted from the mean clock arrival, as the sign-off command does. Here the
+mean is taken over every register of the block, the lanes' included, so the
+core clock's inputs start earlier than in the top's own sign-off, which counts
+only the top's registers. The top's ECO stage repairs their hold for that.
 
 Each session reports setup WNS and TNS, hold WNS, and the spread of clock
 arrival over the registers of both levels. A register's arrival is taken

@@ -97,8 +97,9 @@ First review
      - serious
      - With a checkerboard bump map the top's 1.8% share may not be reachable.
      - Dense M8 and M9 mesh; grid-only IR trial before RTL freeze.
-     - Grid-only IR trial in the runs record, then sign-off ``ir`` at both
-       levels.
+     - Grid-only IR trial in the runs record; sign-off ``ir`` at the lane.
+       At the top the command cannot run ``ir`` (listed open), and the trial
+       stands in.
    * - DR-11
      - serious
      - The kit's macro Liberty charges energy on every clock edge on top of

@@ -671,3 +671,13 @@ leaves more than 400 ps for the wire. The MBIST run is 17 x 256 x 2 = 8,704
 operations plus 11 cycles of pipeline and control, 8,715 cycles against the
 20,000 allowed. The IR limit of 3% at 1.25 times peak power is 2.4% at peak,
 shared as 1.8% in the top and 0.6% in the lane.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0dda4e7, and ``rtl/`` has not changed since. The
+frozen outlines are the derived ones above: a lane of 172.1 by 108.0 um at 53%
+utilization (52.9% at the floorplan, with the synthesized lane and its scan
+flip-flops), and a block of 773.5 by 283.2 um around eight lanes. Any later
+RTL change needs a reason from a report, a review finding or a failing test,
+and the commit that makes it names that reason.
