@@ -20,6 +20,7 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 `top_signoff`_         top    lane            sign-off, fail   -9.9      -0.06    +10.1    0         26     5,513.7
 `top_signoff_open`_    top    lane            sign-off, open   +48.2     0        +9.9     0         0      5,511.4
 `top_flat_ports`_      top    lane            ECO, flat time   +32.9     0        +10.0    0         0      5,526.2
+`top_signoff_eco`_     top    lane            sign-off, open   +44.0     0        +9.9     0         0      5,526.2
 `lane_first_route`_    lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
 `lane_port_buffers`_   lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
 `lane_signoff`_        lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
@@ -34,12 +35,14 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 .. _top_signoff: top_signoff.rst
 .. _top_signoff_open: top_signoff_open.rst
 .. _top_flat_ports: top_flat_ports.rst
+.. _top_signoff_eco: top_signoff_eco.rst
 .. _lane_first_route: lane_first_route.rst
 .. _lane_port_buffers: lane_port_buffers.rst
 .. _lane_signoff: lane_signoff.rst
 
-Two records stand outside the table: ``first_synthesis.rst`` (cell counts of
-both levels and the decisions they set) and ``ir_trial.rst`` (the top's
-grid-only IR trial on the bump map). ``signoff.csv`` holds the figures that
-sign-off recorded for the lane. ``pss_top_layout.png`` is drawn by
-``scripts/layout_picture.py`` from the GDS of ``top_mouth_capacity``.
+Three records stand outside the table: ``first_synthesis.rst`` (cell counts
+of both levels and the decisions they set), ``ir_trial.rst`` (the top's
+grid-only IR trial on the bump map) and ``lane_new_bench.rst`` (the lane's
+bench-driven checks on the extended bench). ``signoff.csv`` holds the figures that
+sign-off recorded for both levels. ``pss_top_layout.png`` is drawn by
+``scripts/layout_picture.py`` from the GDS of the last top run in the table.

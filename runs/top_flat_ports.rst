@@ -27,22 +27,22 @@ The ECO stage now sets the core clock inputs' minimum delay 25 ps earlier for
 its hold repair (in the functional and shift modes), adds the padding, and
 routes the touched nets again.
 
-=====================================  ====================  ====================
-Figure                                 Before the ECO         After (flow's RC)
-=====================================  ====================  ====================
-Flat hold WNS, fast, worst mode        -1.0 ps (shift)        +9.9 ps
-Flat hold WNS, slow                    +20.3 ps               +28.7 ps
-Flat setup WNS, slow (lane paths)      +43.8 ps               +43.8 ps
-Clock spread, slow / fast              68.1 / 50.2 ps         63.1 / 51.6 ps
-Top setup WNS, flow                    +33.0 ps               +32.9 ps
-Top hold WNS, flow, fast               +1.6 ps (with offset)  +10.0 ps (with offset)
-Nets routed again                                             648, 0 router violations
-Cells                                  39,634                 39,890
-Cell area                              5,511.4 um2            5,526.2 um2
-Hold buffers, share of cell area       6.2%                   6.5%
-=====================================  ====================  ====================
+=====================================  ======================  ========================
+Figure                                 Before the ECO          After (flow's RC)
+=====================================  ======================  ========================
+Flat hold WNS, fast, worst mode        -1.0 ps (shift)         +9.9 ps
+Flat hold WNS, slow                    +20.3 ps                +28.7 ps
+Flat setup WNS, slow (lane paths)      +43.8 ps                +43.8 ps
+Clock spread, slow / fast              68.1 / 50.2 ps          63.1 / 51.6 ps
+Top setup WNS, flow                    +33.0 ps                +32.9 ps
+Top hold WNS, flow, fast               +1.6 ps (with offset)   +10.0 ps (with offset)
+Nets routed again                                              648, 0 router violations
+Cells                                  39,634                  39,890
+Cell area                              5,511.4 um2             5,526.2 um2
+Hold buffers, share of cell area       6.2%                    6.5%
+=====================================  ======================  ========================
 
 The "before" column is sign-off's extraction of that layout; the "after"
 column uses the ECO stage's own extraction, which sign-off's has matched
 within a few picoseconds on earlier runs. The flat run on sign-off's
-extraction of the new layout follows its whole sign-off run.
+extraction of the new layout is in the record of run ``top_signoff_eco``.
