@@ -380,21 +380,21 @@ Every access has zero wait states. A write that would make ``P`` less than
 nothing. So do writes to read-only registers and accesses to unused addresses,
 whose reads return 0. Addresses are byte addresses, and bits 1:0 must be 0.
 
-==========  ========  ====  ==================================  =========================
-Address     Name      Type  Fields                              Reset
-==========  ========  ====  ==================================  =========================
-0x000       ID        RO    31:0 block identifier               0x5053_0100
-0x004       CTRL      RW    0 enable                            0
-0x008       STATUS    RO    0 this snapshot starts a frame,     0
+==========  ========  ====  ===================================  =========================
+Address     Name      Type  Fields                               Reset
+==========  ========  ====  ===================================  =========================
+0x000       ID        RO    31:0 block identifier                0x5053_0100
+0x004       CTRL      RW    0 enable                             0
+0x008       STATUS    RO    0 this snapshot starts a frame,      0
                             1 MBIST waiting or running,
                             2 ``CTRL.enable`` in this snapshot,
                             31:16 frames completed
-0x010       FRAME     RW    15:0 rows a frame (1 to 65535)      1024
-0x014       STRIPE    RW    11:0 ``P`` (1 to 4095),             P = 64, O = 0
+0x010       FRAME     RW    15:0 rows a frame (1 to 65535)       1024
+0x014       STRIPE    RW    11:0 ``P`` (1 to 4095),              P = 64, O = 0
                             19:16 ``O`` (0 to 8)
 0x020+4k    LANEk     RW    11:0 ``offset[k]``, 19:16 ``dx``,    0
                             27:24 ``dy``
-==========  ========  ====  ==================================  =========================
+==========  ========  ====  ===================================  =========================
 
 ``P`` and ``O`` share one register, so a single write changes both and the
 check sees the pair that will take effect. Reserved bits are ignored on write
@@ -493,17 +493,17 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. IDCODE is
 selected after reset. The block has no boundary-scan register, so SAMPLE and
 EXTEST select the bypass register.
 
-===========  ======  ========  ============================================================
-Instruction  Code    DR bits   Data register
-===========  ======  ========  ============================================================
-EXTEST       0000    1         Bypass
-SAMPLE       0001    1         Bypass
-IDCODE       0010    32        0x1505_3001 (version 1, part 0x5053, manufacturer field 0)
-MBIST_CMD    1000    8         7 start, 6:0 macro select (lane in 6:4, macro in 3:0)
-MBIST_RESULT 1001    48        Response, captured at Capture-DR
-BYPASS       1111    1         Bypass
-others               1         Bypass
-===========  ======  ========  ============================================================
+============  ======  ========  ============================================================
+Instruction   Code    DR bits   Data register
+============  ======  ========  ============================================================
+EXTEST        0000    1         Bypass
+SAMPLE        0001    1         Bypass
+IDCODE        0010    32        0x1505_3001 (version 1, part 0x5053, manufacturer field 0)
+MBIST_CMD     1000    8         7 start, 6:0 macro select (lane in 6:4, macro in 3:0)
+MBIST_RESULT  1001    48        Response, captured at Capture-DR
+BYPASS        1111    1         Bypass
+others                1         Bypass
+============  ======  ========  ============================================================
 
 The instruction register captures 0001. The manufacturer field of IDCODE is
 left 0 for the chip's integrator to assign.

@@ -35,15 +35,15 @@ The static solve took the resistances that sign-off takes for ASAP7 (0.401
 ohm a square on M7, M8 and M9, 8.2 ohm a cut on V6 and V7, 6.3 on V8), ideal
 sources at the typical supply of 0.70 V, and 1.25 times the peak power:
 
-=========================  ===========  =====================================
-Load                       Peak         Basis
-=========================  ===========  =====================================
-Boundary macros, a lane    24.0 mW      8 x 3.0 mW, the specification's figure
-Line-buffer macros, a lane 4.0 mW       2 x 2.0 mW, the specification's figure
-Lane logic                 20 mW        Estimate, below
-Top logic                  30 mW        Estimate, below
-Block                      414 mW       517.5 mW at 1.25 times peak
-=========================  ===========  =====================================
+==========================  ===========  ======================================
+Load                        Peak         Basis
+==========================  ===========  ======================================
+Boundary macros, a lane     24.0 mW      8 x 3.0 mW, the specification's figure
+Line-buffer macros, a lane  4.0 mW       2 x 2.0 mW, the specification's figure
+Lane logic                  20 mW        Estimate, below
+Top logic                   30 mW        Estimate, below
+Block                       414 mW       517.5 mW at 1.25 times peak
+==========================  ===========  ======================================
 
 The logic figures are estimates at 1.1 GHz and 0.70 V from the kit's typical
 Liberty. A lane of about 26,000 cells holds about 3,000 flip-flops at about
