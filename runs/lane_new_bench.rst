@@ -34,5 +34,5 @@ each observable.
 
 A whole run of the lane on the extended bench followed and gave SIGNOFF PASS
 (27 passed) in 24 minutes with 14 cores, with the same recorded figures as
-run ``lane_signoff``: setup and hold +0.0 ps (the entry lockup latches
-borrow) and +8.7 ps, 34.1 mW, IR drop 0.45%.
+run ``lane_signoff``: setup slack 0.0 ps where the entry lockup latches
+borrow, hold +8.7 ps, 34.1 mW and an IR drop of 0.45%.
