@@ -26,3 +26,8 @@ name = "clk"
 modes = ["func", "capture", "mbist"]
 period_ns = 0.90909
 uncertainty_ns = [0.008, 0.027]
+
+# Frozen lane outline at 53% utilization, 172.1 x 108.0 um, with 0.1% for the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 18605

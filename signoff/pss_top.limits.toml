@@ -10,10 +10,6 @@ ir_drop_pct = 1.8
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeregfile_64x64 = 2.0
-
 # Core clock
 [[timing.clock]]
 name = "clk"
@@ -78,3 +74,8 @@ max = 14
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 19999
+
+# Frozen block outline, 773.5 x 283.2 um, with 0.1% for the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 219275
