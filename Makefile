@@ -239,10 +239,11 @@ ci-early: lane-gplace
 	  -D lane_fast=$(LANE)/abstract-place/pss_lane_fast.lib -D lane_typical=$(LANE)/abstract-place/pss_lane_typical.lib
 
 # Sign-off of every level from a clean checkout: layouts to GDS, the command, the project's checks
+SIGNOFF_JOBS ?= 12
 .PHONY: signoff handoff
-signoff: lane top
-	signoff run signoff/pss_lane.toml
-	signoff run signoff/pss_top.toml
+signoff: lane top lane-equiv check-floorplan test
+	signoff run signoff/pss_lane.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pss_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) check-scan-shift check-reset-x check-targets check-flat-timing test-checks \
 	  CHECK_LANE_STAGE=finish CHECK_TOP_STAGE=finish
 

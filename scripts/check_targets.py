@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import json
 import re
 import sys
 from pathlib import Path
@@ -14,6 +15,13 @@ SLVT_SHARE_MAX = 35.0
 RESERVED_LAYER = "M7"
 RESERVED_EVERY = 3
 LANE_COUNT = 8
+
+# The levels' supply drops add: their sum at peak power, and at 1.25 times peak, where static drop scales
+IR_SUM_MAX_PCT = 2.4
+IR_MARGIN_FACTOR = 1.25
+IR_MARGIN_MAX_PCT = 3.0
+IR_ITEM = re.compile(r"([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (.+)")
+POWER_ITEM = re.compile(r"([0-9.]+) mW on the run (.+), mode (\w+), corner (\w+)")
 
 # Allow for the outline's snap to whole rows and sites
 UTILIZATION_TOLERANCE = 0.5
@@ -430,6 +438,34 @@ def logic_cells(design):
     return cells
 
 
+# Worst drop of each rail and the workload from a sign-off report
+def supply_drops(path):
+    report = json.loads(Path(path).read_text())
+    checks = report.get("checks", {})
+    for name in ("power", "ir"):
+        if checks.get(name, {}).get("status") != "pass":
+            raise ParseError(f"{path}: the {name} check did not pass ({checks.get(name, {}).get('status', 'not run')})")
+    workload = None
+    for item in checks["power"].get("items", []):
+        if item.get("name") == "total":
+            match = POWER_ITEM.match(item.get("text", ""))
+            if not match:
+                raise ParseError(f"{path}: unparsed power total '{item.get('text')}'")
+            workload = (float(match.group(1)), match.group(2), match.group(3))
+    if workload is None:
+        raise ParseError(f"{path}: no power total")
+    drops = {}
+    for item in checks["ir"].get("items", []):
+        if item.get("name", "").startswith("drop/"):
+            match = IR_ITEM.match(item.get("text", ""))
+            if not match:
+                raise ParseError(f"{path}: unparsed drop '{item.get('text')}'")
+            drops[item["name"][5:]] = (float(match.group(1)), float(match.group(3)), match.group(4))
+    if not drops:
+        raise ParseError(f"{path}: no supply drop")
+    return report.get("name", path), workload, drops
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure the layout targets that sign-off leaves to the project.")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, macro and lane LEF files")
@@ -438,6 +474,8 @@ def main():
     parser.add_argument("--top", required=True, help="the top's final DEF")
     parser.add_argument("--lane-module", default="pss_lane")
     parser.add_argument("--routed", action="store_true", help="the final DEFs must hold routing")
+    parser.add_argument("--lane-report", help="the lane's sign-off report, for the summed supply drop")
+    parser.add_argument("--top-report", help="the top's sign-off report, for the summed supply drop")
     arguments = parser.parse_args()
 
     misses = []
@@ -598,6 +636,29 @@ def main():
             miss(f"{intruders} {RESERVED_LAYER} shapes lie on reserved tracks")
     except (ParseError, KeyError, ValueError, ZeroDivisionError) as error:
         miss(f"cannot measure: {error}")
+
+    # Add the two levels' worst drops
+    if arguments.lane_report or arguments.top_report:
+        try:
+            if not (arguments.lane_report and arguments.top_report):
+                raise ParseError("the summed drop needs both levels' reports")
+            worst = {}
+            for label, path in (("lane", arguments.lane_report), ("top", arguments.top_report)):
+                name, workload, drops = supply_drops(path)
+                say(f"{label} ({name}): {workload[0]:.2f} mW on {workload[1]}, mode {workload[2]}")
+                for net, (percent, millivolts, place) in sorted(drops.items()):
+                    say(f"{label} {net} drop {percent:.3f}% ({millivolts:.2f} mV) at {place}")
+                worst[label] = max(value[0] for value in drops.values())
+            total = worst["lane"] + worst["top"]
+            say(f"summed worst drop {total:.3f}% at peak (at most {IR_SUM_MAX_PCT}%), "
+                f"{IR_MARGIN_FACTOR * total:.3f}% at {IR_MARGIN_FACTOR} times peak (at most {IR_MARGIN_MAX_PCT}%)")
+            if total > IR_SUM_MAX_PCT + 1e-9:
+                miss(f"the IR drop of both levels sums to {total:.3f}%, over {IR_SUM_MAX_PCT}% at peak")
+            if IR_MARGIN_FACTOR * total > IR_MARGIN_MAX_PCT + 1e-9:
+                miss(f"the IR drop of both levels sums to {IR_MARGIN_FACTOR * total:.3f}% at {IR_MARGIN_FACTOR} "
+                     f"times peak, over {IR_MARGIN_MAX_PCT}%")
+        except (ParseError, OSError, ValueError, KeyError, json.JSONDecodeError) as error:
+            miss(f"cannot sum the supply drops: {error}")
 
     if misses:
         say(f"FAIL, {len(misses)} misses")

@@ -69,11 +69,12 @@ check-flat-timing: $(KIT)/macro_libs.stamp
 	  --corner fast $(FLAT_TOP)/parasitics/FF.spef $(FLAT_LANE)/parasitics/FF.spef $(CHECKS)/flat/fast.libs \
 	  --work $(CHECKS)/flat
 
-# Measure the layout targets that sign-off leaves out
+# Measure the layout targets that sign-off leaves out, and on routed levels the sum of their supply drops
+CHECK_REPORTS = $(if $(CHECK_ROUTED),--lane-report $(FLAT_LANE)/report.json --top-report $(FLAT_TOP)/report.json)
 check-targets:
 	$(PYTHON) scripts/check_targets.py --lef $(LEFS) $(TOP_LANE_LEF) \
 	  --lane-floorplan $(BUILD)/pss_lane/floorplan/pss_lane.def --lane $(CHECK_LANE).def --top $(CHECK_TOP).def \
-	  $(CHECK_ROUTED)
+	  $(CHECK_ROUTED) $(CHECK_REPORTS)
 
 # Show that each check fails on a bad input
 test-checks: THREADS = $(CHECK_THREADS)
@@ -82,4 +83,5 @@ test-checks: $(CHECK_CELLS)/cells.stamp $(KIT)/macro_libs.stamp
 	SIMULATOR='$(CHECK_SIMULATOR)' CHECK_CELLS=$(CHECK_CELLS) bash tests/test_sim_reset.sh
 	TIMER='$(CHECK_TIMER)' ESTIMATOR='$(call route,tests/cases/flat_estimate.tcl,%LOG%)' \
 	  FLAT_SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' bash tests/test_flat_timing.sh
-	TARGETS_LEFS='$(LEFS) $(TOP_LANE_LEF)' bash tests/test_check_targets.sh
+	TARGETS_LEFS='$(LEFS) $(TOP_LANE_LEF)' TARGETS_LANE_REPORT=$(FLAT_LANE)/report.json \
+	  TARGETS_TOP_REPORT=$(FLAT_TOP)/report.json bash tests/test_check_targets.sh

@@ -64,5 +64,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at each chain's entry and exit, which hold scan data across the lane boundary for half a period"
 
+# Peak power: the higher of the two workloads, each over its steady window (specification, power)
+# MBIST on every macro measured 38.5 mW a lane against 34.3 mW for checkerboard streaming, so it sets the
+# peak and the IR drop. The streaming workload is measured with -D power_workload=test=workload
+# -D power_mode=func.
+[vars]
+power_workload = "+test=peak_mbist"
+power_mode = "mbist"
+
 [power]
-workload = "test=workload"
+workload = "$power_workload"
+mode = "$power_mode"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

@@ -14,6 +14,8 @@ lane_gds = "build/pss_lane/finish/pss_lane.gds"
 netlist = "build/pss_top/synth/pss_top.v"
 top_def = "build/pss_top/finish/pss_top.def"
 top_gds = "build/pss_top/gds/pss_top.gds"
+power_workload = "+test=peak_mbist"
+power_mode = "mbist"
 
 [files]
 synth = "$netlist"
@@ -212,6 +214,11 @@ scheme = "qualified"
 from = ["u_mbist.response*"]
 reason = "the core holds the response while its acknowledge is high, and the TAP takes it after it has seen the acknowledge through its synchronizer"
 
-# Power at the workload, fed at the bumps
+# Peak power: the higher of the two workloads, each over its steady window (specification, power), fed at
+# the bumps. The lanes count with their own runs' power, which MBIST sets, and MBIST also sets the peak of
+# the whole block. The streaming workload is measured with -D power_workload=test=workload -D power_mode=func.
 [power]
-mode = "func"
+workload = "$power_workload"
+mode = "$power_mode"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

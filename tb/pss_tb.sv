@@ -534,7 +534,10 @@ module pss_tb;
 
     u_pixel.pattern = u_pixel.PATTERN_CHECKER;
     start_stream(settings);
+    // Peak power window: two whole frames of steady streaming
+    $display("FIGURE peak_from_ns %.1f", $realtime);
     wait_frame_start(3);
+    $display("FIGURE peak_to_ns %.1f", $realtime);
     stop_stream();
 
     // Report the long-run rate
@@ -1057,6 +1060,31 @@ module pss_tb;
     u_score.check_gaps = 1;
   endtask
 
+  // MBIST on every macro at once, with the TAP at its constrained period, as a peak power workload
+  task automatic test_peak_mbist();
+    mbist_response_t response;
+    longint start_command;
+
+    u_tap.reset_by_tms();
+    check_idcode();
+    u_tap.mbist_command(1, select_of(0, 0));
+    start_command = u_tap.command_cycle;
+
+    // Peak power window: the run's March elements, clear of its first and last cycles
+    while (cycle < start_command + 200)
+      tick();
+    $display("FIGURE peak_from_ns %.1f", $realtime);
+    while (cycle < start_command + MBIST_CYCLES - 100)
+      tick();
+    $display("FIGURE peak_to_ns %.1f", $realtime);
+
+    wait_mbist_done(response);
+    if (response.cycles != MBIST_CYCLES)
+      fail($sformatf("MBIST took %0d cycles, expected %0d", response.cycles, MBIST_CYCLES));
+    if (!response.all_passed)
+      fail("MBIST without faults does not report every record passed");
+  endtask
+
   // Abort MBIST runs from the TAP
   task automatic test_mbist_abort();
     logic [63:0] bits;
@@ -1474,6 +1502,7 @@ module pss_tb;
       "mbist_bits":   test_mbist_bits();
       "mbist_stop":   test_mbist_stop();
       "pause_race":   test_pause_race();
+      "peak_mbist":   test_peak_mbist();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
