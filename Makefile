@@ -239,13 +239,17 @@ ci-early: lane-gplace
 	  -D lane_fast=$(LANE)/abstract-place/pss_lane_fast.lib -D lane_typical=$(LANE)/abstract-place/pss_lane_typical.lib
 
 # Sign-off of every level from a clean checkout: layouts to GDS, the command, the project's checks
+# With make -j 2, the lane's run goes beside the top's layout, which needs only the lane's views.
+SIGNOFF_LANE_JOBS ?= 6
 SIGNOFF_JOBS ?= 12
-.PHONY: signoff handoff
-signoff: lane top lane-equiv check-floorplan test
-	signoff run signoff/pss_lane.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/pss_top.toml -j $(SIGNOFF_JOBS)
+.PHONY: signoff signoff-lane signoff-top handoff
+signoff: signoff-top
 	$(MAKE) check-scan-shift check-reset-x check-targets check-flat-timing test-checks \
 	  CHECK_LANE_STAGE=finish CHECK_TOP_STAGE=finish
+signoff-lane: lane lane-equiv check-floorplan test
+	signoff run signoff/pss_lane.toml -j $(SIGNOFF_LANE_JOBS)
+signoff-top: top signoff-lane
+	signoff run signoff/pss_top.toml -j $(SIGNOFF_JOBS)
 
 # Hand-off views: GDS, abstract, timing views, netlists, parasitics, constraints, scan chains
 HANDOFF := $(BUILD)/handoff
