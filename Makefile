@@ -233,7 +233,7 @@ ci-lane: lane-gplace lane-equiv-gplace check-floorplan-gplace
 ci-early: lane-gplace
 	signoff run signoff/pss_lane.toml --early $(BUILD)/pss_lane/gplace/pss_lane.def --out $(CI_OUT)-lane-early
 	$(MAKE) lane-views LANE_VIEWS_STAGE=place
-	$(MAKE) top-synth TOP_LANE_LIB=$(LANE)/abstract-place/pss_lane_slow.lib
+	$(MAKE) top-synth TOP_LANE_LIB=$(LANE)/abstract-place/pss_lane_slow.lib TOP_LANE_VIEWS_STAMP=$(LANE)/views-place.stamp
 	signoff run signoff/pss_top.toml --early $(TOP)/synth/pss_top.v --out $(CI_OUT)-top-early \
 	  -D lane_lef=$(LANE)/abstract-place/pss_lane.lef -D lane_slow=$(LANE)/abstract-place/pss_lane_slow.lib \
 	  -D lane_fast=$(LANE)/abstract-place/pss_lane_fast.lib -D lane_typical=$(LANE)/abstract-place/pss_lane_typical.lib

@@ -27,8 +27,10 @@ TOP_ROUTER_INPUTS = $(FLOW_COMMON) $(ROUTER_HOOK) $(TOP_ROUTER_HOOK) $(TOP_LEFS)
 top: top-gds top-scan-chains top-ir-trial
 
 # Synthesis with the lanes as hardened blocks
+# The views' stamp orders a parallel make; a run on other views names their stamp.
+TOP_LANE_VIEWS_STAMP ?= $(LANE)/views.stamp
 top-synth: $(TOP)/synth.stamp
-$(TOP)/synth.stamp: FORCE
+$(TOP)/synth.stamp: $(TOP_LANE_VIEWS_STAMP) FORCE
 	@mkdir -p $(TOP)/synth
 	@$(STAMP) $@ --inputs $(top_RTL) $(top_SDC) tools/synth.tcl $(SLOW_LIBS) $(TOP_LANE_LIB) \
 	  --vars "$(THREADS) $(top_DONT_USE) $(top_RESET) $(SYNTH_VERSION)" \
@@ -71,7 +73,8 @@ TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)
 TOP_GDS_ALLOW_EMPTY ?= fake.*
 .PHONY: top-gds
 top-gds: $(TOP)/gds.stamp
-$(TOP)/gds.stamp: $(TOP)/finish.stamp FORCE
+TOP_LANE_GDS_STAMP ?= $(LANE)/gds.stamp
+$(TOP)/gds.stamp: $(TOP)/finish.stamp $(TOP_LANE_GDS_STAMP) FORCE
 	@mkdir -p $(TOP)/gds
 	@$(STAMP) $@ --inputs $(TOP)/finish/pss_top.def $(top_FLOW)/gds.py $(TOP_LEFS) $(TOP_CELL_GDS) $(TOP_LANE_GDS) \
 	  --vars "$(TOP_GDS_ALLOW_EMPTY)" --outputs $(TOP)/gds/pss_top.gds \
