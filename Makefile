@@ -219,6 +219,7 @@ clean-lane:
 
 # Project checks beside sign-off, and the protocol models
 include scripts/checks.mk
+include scripts/mbist.mk
 -include model/murphi/model.mk
 
 # Continuous integration: the tests of the project's scripts, the bench with its coverage and mutants, the lane
@@ -244,8 +245,8 @@ SIGNOFF_LANE_JOBS ?= 6
 SIGNOFF_JOBS ?= 12
 .PHONY: signoff signoff-lane signoff-top handoff
 signoff: signoff-top
-	$(MAKE) check-scan-shift check-reset-x check-targets check-flat-timing test-checks \
-	  CHECK_LANE_STAGE=finish CHECK_TOP_STAGE=finish
+	$(MAKE) check-scan-shift check-reset-x check-mbist-netlist check-targets check-flat-timing test-checks \
+	  test-sim-mbist CHECK_LANE_STAGE=finish CHECK_TOP_STAGE=finish
 signoff-lane: lane lane-equiv check-floorplan test
 	signoff run signoff/pss_lane.toml -j $(SIGNOFF_LANE_JOBS)
 signoff-top: top signoff-lane

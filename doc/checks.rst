@@ -2,28 +2,32 @@ Project checks
 ==============
 
 The sign-off command judges the function, logic, timing and layout of each
-level on its own. Four short scripts measure what it leaves to the project: a
-scan shift through every chain, a four-state simulation of reset, timing of the
-top and its lanes flat, and the layout targets that no check of the command
-holds. Each script prints its figures as it runs and ends with a PASS or FAIL
+level on its own. Five short scripts measure what it leaves to the project: a
+scan shift through every chain, a four-state simulation of reset, a memory BIST
+run of the whole block on its final netlists, timing of the top and its lanes
+flat, and the layout targets that no check of the command holds, with the sum
+of both levels' supply drops. Each script prints its figures as it runs and ends with a PASS or FAIL
 line. It exits non-zero on a miss, and also when an input is missing, a report
 cannot be read, the tool crashes or a run takes too long.
 
-===========================  ======================  ================================================
-Check                        Target                  Limits
-===========================  ======================  ================================================
-Scan shift simulation        ``check-scan-shift``    No chain over 480 flip-flops, a lane's chains
-                                                     within 8 of each other, every bit arrives after
-                                                     exactly the chain's length, a lockup latch at
-                                                     every change of clock or partition
-Four-state reset             ``check-reset-x``       No control output unknown once reset is applied
-Flat timing                  ``check-flat-timing``   Setup and hold slack not negative in every mode
-                                                     at both corners, clock skew within 100 ps
-Layout targets               ``check-targets``       Lane utilization 53%, channels between lanes at
-                                                     most 12 um, hold buffers under 10% of cell area,
-                                                     SLVT at most 35% of cells, top pins on their
-                                                     edges, every third M7 track kept free
-===========================  ======================  ================================================
+===========================  ========================  ================================================
+Check                        Target                    Limits
+===========================  ========================  ================================================
+Scan shift simulation        ``check-scan-shift``      No chain over 480 flip-flops, a lane's chains
+                                                       within 8 of each other, every bit arrives after
+                                                       exactly the chain's length, a lockup latch at
+                                                       every change of clock or partition
+Four-state reset             ``check-reset-x``         No control output unknown once reset is applied
+Block BIST on the netlists   ``check-mbist-netlist``   All 80 macros pass within 20,000 core cycles,
+                                                       and a planted stuck cell fails its macro alone
+Flat timing                  ``check-flat-timing``     Setup and hold slack not negative in every mode
+                                                       at both corners, clock skew within 100 ps
+Layout targets               ``check-targets``         Lane utilization 53%, channels between lanes at
+                                                       most 12 um, hold buffers under 10% of cell area,
+                                                       SLVT at most 35% of cells, top pins on their
+                                                       edges, every third M7 track kept free, the two
+                                                       levels' worst drops at most 2.4% together
+===========================  ========================  ================================================
 
 The make targets are defined in ``scripts/checks.mk``. The scan and reset
 checks and the layout targets read the stages named by ``CHECK_LANE_STAGE`` and
@@ -90,6 +94,30 @@ sample of each output is reported, and whether it came in reset or after
 release. The check does not test the effect of each reset alone, or traffic
 around a reset, which the testbench covers.
 
+Block BIST on the netlists
+--------------------------
+
+The script simulates the top's final netlist with the eight lanes' final
+netlists and the testbench's macro models, driven through the TAP alone.
+``test_mode`` and ``scan_en`` stay low, the pixel link and APB stay idle and the
+beam readies high. The bench reads IDCODE, then sends one MBIST_CMD start that
+runs the 17N March with the solid and checkerboard backgrounds on all 80 macros
+at once. It polls until the run is done and reads all 80 records through
+MBIST_RESULT. Each record must answer its own select with the state done and
+equal the record that the reference model gives, and the run must end within
+20,000 core cycles. A second run plants a stuck-at-1 cell in lane 5, macro 7
+(address 156, bit 37). That macro alone must fail, with that first failing
+address and bit, and the other 79 must pass.
+
+The clock runs at 909 ps and ``pclk`` at 10 ns. TCK runs at 4 ns, ten times
+the constrained rate, which the cells' zero delays allow, and the bench still
+idles the TAP for the interface's eight TCK cycles after every command. The
+check does not time the BIST paths, which the sign-off command times in the
+``mbist`` mode. Aborts, reads during a run and starts during a frame are left to
+the testbench. Both runs take the expected records from the same reference
+model as the testbench, so the check proves the controller, the record path,
+the TAP and the macro numbering on the netlists, not the fault model.
+
 Flat timing
 -----------
 
@@ -141,7 +169,17 @@ Top pin sides                 Each signal pin's nearest die edge: ``pix_*`` west
 Reserved M7 tracks            One in every three M7 tracks must be blocked over the whole height
                               of the top, and no signal wire, supply wire or via may overlap a
                               blocked track
+
+Summed supply drop            The worst drop of each level's ``ir`` check in its sign-off report,
+                              both at the peak workload. Their sum must stay within 2.4%, which
+                              is 3% at 1.25 times the peak. A report whose power or ir check did
+                              not pass fails the check.
 ============================  ==================================================================
+
+The two levels' drops add, because a lane's cells see its own grid's drop on
+top of the drop from the bumps to the lane's supply pins. The sum is measured
+on routed levels only, from ``build/signoff/pss_lane`` and
+``build/signoff/pss_top`` (``FLAT_LANE`` and ``FLAT_TOP``).
 
 A hold buffer that you insert by hand must be named ``hold<N>`` too, or it is
 not counted. Routing is required in the final DEFs once both stages are past
@@ -162,11 +200,14 @@ Scan shift           A scan flip-flop with ``SE`` tied low, a chain cut at a fli
                      a top lockup latch replaced by a buffer
 Four-state reset     The lane's reset taken from its blocks in the RTL, and from every load of
                      ``rst_n`` in the netlist
+Block BIST           One macro's chip select tied low in the lane netlist, the lane netlist left
+                     out, a simulation time-out, and a simulator crash
 Flat timing          Placed levels without a clock tree (skew), a missing parasitics file, and
                      lane parasitics cut to their first 1,000 nets
 Layout targets       A wider lane core, SLVT cells swapped in, cells named as hold buffers, a lane
                      moved east, a pixel pin on the south edge, a reserved track freed, and a
-                     supply shape on a reserved track
+                     supply shape on a reserved track, and a top report whose drop is raised to
+                     2.1%
 ===================  ============================================================================
 
 The flat timing test estimates both levels' parasitics from their placement

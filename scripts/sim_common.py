@@ -1,7 +1,9 @@
 # Simulation support
 
+import os
 import re
 import shlex
+import signal
 import subprocess
 from pathlib import Path
 
@@ -31,10 +33,15 @@ def run_simulator(template, files, top, log, timeout, report):
             raise SimulationError(f"the simulator command lacks {field}")
     command = template.replace("%FILES%", shlex.quote(str(files))).replace("%TOP%", top).replace("%SEED%", "1")
     report(f"simulating: {command}")
+    # Run it in a group of its own, so that a time-out stops the simulator and not only the shell
     with open(log, "w") as handle:
+        process = subprocess.Popen(command, shell=True, stdout=handle, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
         try:
-            result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+            returncode = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             raise SimulationError(f"the simulation ran past {timeout} s, see {log}")
-    if result.returncode != 0:
-        raise SimulationError(f"the simulator exited with {result.returncode}, see {log}")
+    if returncode != 0:
+        raise SimulationError(f"the simulator exited with {returncode}, see {log}")
