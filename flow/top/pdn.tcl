@@ -111,6 +111,103 @@ foreach net {VDD VSS} {
 }
 puts "pdn: $thinned stack vias and pads taken out of the middle channel"
 
+# Add supply straps over each lane's centre line
+# Sign-off draws a lane's whole current at the middle of each of its M6 supply pins, where the lane's merge,
+# output slice and MBIST engine stand. The core grid's nearest straps are 1.8 um away, and the vias next to
+# the centre then carried ten times the current of the others and set a drop of 2.3% at MBIST power. Every
+# free M7 track within lane_centre_half of a lane's centre line therefore carries a strap, VDD and VSS in turn,
+# with a via at each M6 pin and M8 strap of its own net that it crosses.
+set m7_tracks [[$block findTrackGrid $reserved_metal] getGridX]
+set reserved_centres [lmap box $reserved_boxes {expr {([lindex $box 0] + [lindex $box 2]) / 2}}]
+set m7_width [$reserved_metal getWidth]
+set m8 [$tech findLayer M8]
+set strap_centres {}
+set lane_vias {}
+set mesh_vias {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        set layers "[[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+        set height [expr {[$box yMax] - [$box yMin]}]
+        if {$layers eq "M6 M7"} {
+          dict set lane_vias $height $via
+        } elseif {$layers eq "M7 M8"} {
+          dict set mesh_vias $height $via
+        }
+      } elseif {[$box getTechLayer] eq $reserved_metal} {
+        lappend strap_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+set centre_half [expr {round($lane_centre_half * $dbu)}]
+set centre_straps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master_name} {
+    continue
+  }
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+
+  # Take the free tracks near the centre line
+  set free {}
+  foreach x $m7_tracks {
+    if {abs($x - $centre) > $centre_half} {
+      continue
+    }
+    set taken 0
+    foreach other [concat $reserved_centres $strap_centres] {
+      if {abs($other - $x) < $m7_width} {
+        set taken 1
+        break
+      }
+    }
+    if {!$taken} {
+      lappend free $x
+    }
+  }
+
+  # Lay a strap on each, with its vias
+  set index 0
+  foreach x [lsort -integer $free] {
+    set net [expr {$index % 2 ? "VSS" : "VDD"}]
+    incr index
+    set wire [lindex [[$block findNet $net] getSWires] 0]
+    odb::dbSBox_create $wire $reserved_metal [expr {$x - $m7_width / 2}] [$box yMin] [expr {$x + $m7_width / 2}] \
+      [$box yMax] STRIPE
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ne $net} {
+        continue
+      }
+      foreach pin [[$iterm getMTerm] getMPins] {
+        foreach shape [$pin getGeometry] {
+          set middle [expr {([$shape yMin] + [$shape yMax]) / 2}]
+          set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] - $middle : [$box yMin] + $middle}]
+          odb::dbSBox_create $wire [dict get $lane_vias [expr {[$shape yMax] - [$shape yMin]}]] $x $y STRIPE
+        }
+      }
+    }
+    foreach strap [[$block findNet $net] getSWires] {
+      foreach shape [$strap getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $m8} {
+          continue
+        }
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {$y > [$box yMin] && $y < [$box yMax]} {
+          odb::dbSBox_create $wire [dict get $mesh_vias [expr {[$shape yMax] - [$shape yMin]}]] $x $y STRIPE
+        }
+      }
+    }
+    incr centre_straps
+  }
+}
+puts "pdn: $centre_straps supply straps over the lanes' centre lines"
+
 # Check the reserved tracks
 # No M7 supply shape, via pads included, may come within a spacing of a reserved track.
 set reserved_x [lsort -integer [lmap box $reserved_boxes {expr {([lindex $box 0] + [lindex $box 2]) / 2}}]]

@@ -46,6 +46,7 @@ set mesh_offset 1.0
 set lane_cut_pitch 0.078
 set mesh_cut_pitch 0.114
 set channel_stack_every 4
+set lane_centre_half 0.7
 
 # Bumps
 set bump_pitch 50.0
