@@ -216,6 +216,7 @@ clean-lane:
 
 # The top level adds its own rules here
 -include flow/top/top.mk
+-include flow/handoff/handoff.mk
 
 # Project checks beside sign-off, and the protocol models
 include scripts/checks.mk
@@ -252,14 +253,14 @@ signoff-lane: lane lane-equiv check-floorplan test
 signoff-top: top signoff-lane
 	signoff run signoff/pss_top.toml -j $(SIGNOFF_JOBS)
 
-# Hand-off views: GDS, abstract, timing views, netlists, parasitics, constraints, scan chains
+# Hand-off views: GDS, abstracts, timing models, netlists, parasitics, plain constraints, scan chains and the TAP
+# instruction table, from the signed-off layouts and the parasitics of their sign-off runs
 HANDOFF := $(BUILD)/handoff
-handoff: lane top
+handoff: lane top handoff-views test-handoff
 	@mkdir -p $(HANDOFF)
 	cp $(LANE)/finish/pss_lane.gds $(LANE)/abstract/pss_lane.lef $(LANE)/abstract/pss_lane_*.lib $(HANDOFF)/
 	cp $(LANE)/finish/pss_lane.v $(TOP)/finish/pss_top.v $(HANDOFF)/
 	cp $(TOP)/gds/pss_top.gds $(TOP)/handoff/pss_top_scan_chains.txt $(HANDOFF)/
-	cp $(lane_SDC) $(top_SDC) $(HANDOFF)/
 	for level in pss_lane pss_top; do \
 	  for corner in SS FF TT; do \
 	    if [ -f $(BUILD)/signoff/$$level/parasitics/$$corner.spef ]; then \
