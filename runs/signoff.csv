@@ -19,6 +19,8 @@ pss_lane,timed_endpoints,33047
 pss_lane,wire_length_um,189606
 pss_top,bench_latency_cycles,12
 pss_top,bench_mbist_cycles,8715
+pss_top,bench_peak_from_ns,2343
+pss_top,bench_peak_to_ns,18542.8
 pss_top,bench_resampler_columns,16
 pss_top,bench_row_cycles,64
 pss_top,cell_area_um2,5526.17
@@ -26,11 +28,12 @@ pss_top,core_area_um2,216799
 pss_top,die_area_um2,219077
 pss_top,excepted_endpoints,3530
 pss_top,exceptions,15
-pss_top,hold_slack_ns,0.009861
+pss_top,hold_slack_ns,0.009897
 pss_top,max_delays_ns,50.909
 pss_top,period_ns,0.909
+pss_top,power_mw,320.663
 pss_top,row_rate_product,1024
-pss_top,setup_slack_ns,0.043998
+pss_top,setup_slack_ns,0.016036
 pss_top,synth_cells,21322
 pss_top,timed_endpoints,58427
 pss_top,wire_length_um,880578
