@@ -97,9 +97,9 @@ First review
      - serious
      - With a checkerboard bump map the top's 1.8% share may not be reachable.
      - Dense M8 and M9 mesh; grid-only IR trial before RTL freeze.
-     - Grid-only IR trial in the runs record; sign-off ``ir`` at the lane.
-       At the top the command cannot run ``ir`` (listed open), and the trial
-       stands in.
+     - Grid-only IR trial in the runs record, then sign-off ``ir`` at both
+       levels: 1.57% at the top with supply straps over the lanes' centre
+       lines, 0.54% in the lane (``runs/top_ir_centre.rst``).
    * - DR-11
      - serious
      - The kit's macro Liberty charges energy on every clock edge on top of
@@ -189,6 +189,99 @@ Second review
        released.
      - ``test=resets`` and ``test=mbist_abort``: TMS 0, 1, 0, 0 straight
        after release reaches Shift-DR and reads IDCODE.
+
+Closure review
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The top's power and IR rows were held open as faults of the sign-off
+       command, although the top's limits gave the SRAMs' power at a level
+       whose layout holds no SRAM.
+     - The SRAMs' power stands in the lane's limits alone, and the top counts
+       each lane with the power of the lane's own run. Both rows are gone
+       from the pending list, and the run records that called them tool
+       faults say so.
+     - ``runs/peak_power.rst``; ``runs/top_ir_centre.rst`` (the top's power
+       and IR checks on the new limits).
+   * - R2
+     - serious
+     - The peak workload was never compared with MBIST, so the IR margin of
+       both levels rested on an assumption.
+     - Both workloads are measured at both levels over a steady window.
+       MBIST is the peak (38.55 mW a lane, 320.7 mW for the block), and both
+       levels' power and IR checks run on it.
+     - ``runs/peak_power.rst``.
+   * - R3
+     - moderate
+     - The drops of the two levels add, and no figure showed their sum
+       against the budget.
+     - ``check-targets`` adds the worst drop of each level's sign-off report
+       and fails above 2.4% at peak (3% at 1.25 times peak). Its test raises
+       the top's drop to 2.1% and sees the miss.
+     - ``make check-targets`` on the routed levels; ``make test-checks``.
+   * - R4
+     - moderate
+     - ``make signoff`` had never been seen to run whole from a clean
+       checkout.
+     - The target runs both layouts, both sign-off runs and every project
+       check, orders the top's synthesis after the lane's views, and lets
+       the lane's run go beside the top's layout.
+     - ``runs/clean_signoff_1.rst`` (the first run from a clean checkout).
+
+Hand-off review
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R5
+     - serious
+     - The hand-off constraints sourced a file of the sign-off installation,
+       which a chip team does not have.
+     - Every mode and corner of both levels gets a constraint file with
+       plain values, written from a timing session on the final layout,
+       with the derivation stated in the integration notes.
+     - ``make handoff-constraints``: each file read back without the
+       sign-off installation gives the original's slack at every endpoint
+       and port within 0.01 ps; ``make test-handoff``.
+   * - R6
+     - serious
+     - The chip had no abstract or timing model of ``pss_top`` to place and
+       time the block.
+     - A LEF of the block with its pins on their edges, its M9 supply pins
+       and the return-bus tracks left open, and a Liberty model for each
+       corner, each written in a session of its own.
+     - ``make handoff-abstract`` and ``make handoff-models``: the model's
+       port slacks match the netlist's within 2 ps at every port and
+       corner; ``make test-handoff``.
+   * - R7
+     - serious
+     - No simulation ran MBIST with every final netlist in place.
+     - The top's final netlist with the eight lanes' final netlists runs the
+       BIST through the TAP alone, clean and with one planted stuck cell.
+     - ``make check-mbist-netlist`` in ``make signoff``;
+       ``make test-sim-mbist``.
+   * - R8
+     - moderate
+     - The integration notes that the requirements list were missing.
+     - ``doc/integration.rst``.
+     - Read against the requirements' hand-off list.
 
 Mutants the bench cannot catch
 ------------------------------

@@ -106,3 +106,7 @@ Not covered
 Every figure here rests on estimated logic power and a placeholder lane
 abstract, and is an estimate until sign-off's drop check runs on the routed
 top with the workload's power.
+
+The command's drop check has since run on the routed top at the MBIST peak
+of 320.7 mW and read more than this trial at lower power. The reasons and
+the supply straps that answer them are in ``top_ir_centre.rst``.

@@ -63,3 +63,12 @@ Wire length                            878,899 um
 
 The next top was not signed off whole; see the lines below for the checks
 that were run on it alone.
+
+Correction
+----------
+
+This record took the open power and IR rows for a limit of the sign-off
+command. They were not: the top's limits file gave the SRAMs' power at the
+top, whose own layout holds no SRAM, and the command rightly refused it. The
+limits now give that power in the lane's file alone, and the top's power and
+IR checks run (``peak_power.rst`` and ``top_ir_centre.rst``).

@@ -4,8 +4,9 @@ Top, whole sign-off run after the input ports' ECO
 The top of run ``top_flat_ports`` (the ECO stage's hold repair of the core
 clock's inputs, commit 2ca644d) went through one whole sign-off run with
 ``--record``, on the extended bench with twelve runs. It took 141 minutes
-with 12 cores. The verdict was again SIGNOFF OPEN, with only the two rows
-that the command cannot run at the top:
+with 12 cores. The verdict was again SIGNOFF OPEN, with only the power and
+IR rows open, which the top's limits of that time kept from running (see
+`Correction`_):
 
 .. code-block:: text
 
@@ -53,3 +54,12 @@ The hold padding on the inputs cost 4 ps of the top's setup margin, now set
 by ``beam3_ready``. The two surviving mutants change nothing that the
 specification defines at the ports; the design review record gives the rule
 that would make each observable.
+
+Correction
+----------
+
+This record took the open power and IR rows for a limit of the sign-off
+command. They were not: the top's limits file gave the SRAMs' power at the
+top, whose own layout holds no SRAM, and the command rightly refused it. The
+limits now give that power in the lane's file alone, and the top's power and
+IR checks run (``peak_power.rst`` and ``top_ir_centre.rst``).

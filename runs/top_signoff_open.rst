@@ -22,9 +22,10 @@ The three failures of the first whole run are gone: no V7 enclosure marker
 is left at the die edge, ``presetn`` has its buffer, and the beam ready inputs
 meet setup. The record check wrote the run's figures to ``runs/signoff.csv``.
 
-Power and IR drop cannot run at the top. The locked limits give the SRAMs'
-power in ``[power] macro_mw``, and the command applies those figures only to
-macros placed in the top's own layout, while the SRAMs lie inside the lanes.
+Power and IR drop did not run at the top. The top's limits of that time gave
+the SRAMs' power in ``[power] macro_mw``, and the command applies those
+figures only to macros placed in the top's own layout, while the SRAMs lie
+inside the lanes (see `Correction`_).
 The lanes' own runs carry that power (34.1 mW a lane, 28.0 mW of it in the
 SRAMs). The grid trial (``make top-ir-trial``) stands in for the top's drop.
 
@@ -49,3 +50,12 @@ Flat timing on this run's extraction found one hold miss at an input port,
 which the next run's ECO stage answers (see that record). The grid trial on
 this layout read 0.78% at the lane pins and 1.06% at the top's own cells
 against the top's 1.8%.
+
+Correction
+----------
+
+This record took the open power and IR rows for a limit of the sign-off
+command. They were not: the top's limits file gave the SRAMs' power at the
+top, whose own layout holds no SRAM, and the command rightly refused it. The
+limits now give that power in the lane's file alone, and the top's power and
+IR checks run (``peak_power.rst`` and ``top_ir_centre.rst``).

@@ -1,0 +1,220 @@
+Honiara-pss integration notes
+=============================
+
+``pss_top`` is a hardened block of 773.5 by 283.2 um in ASAP7. It holds eight
+hardened lanes (``pss_lane``, 172.1 by 108.0 um, ten SRAM macros each) and the
+top's own logic, and runs at 1.1 GHz. These notes give you what you need to
+place, supply, time and test the block in a chip. The port behaviour is in the
+interface description, and the design itself in the specification.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the lower left corner. Every
+signal pin lies on the die edge named below, on M4 or M5.
+
+======  ==================================================================  ======
+Edge    Pins                                                                Count
+======  ==================================================================  ======
+West    ``pix_valid``, ``pix_data[127:0]``, ``pix_ready``                   130
+East    ``beamK_valid``, ``beamK_data[127:0]``, ``beamK_ready``, K = 0..7   1,040
+South   Clocks, resets, APB, TAP, ``test_mode``, ``scan_en``, scan ports    269
+======  ==================================================================  ======
+
+Inside, lanes 0 to 3 form the south row and lanes 4 to 7 the north row, with a
+12 um channel between the rows. Every port of the block is registered or
+buffered next to its pin.
+
+Layers and the return bus
+-------------------------
+
+The block routes signals on M1 to M7 and uses M8 and M9 for its supply mesh
+alone. M7 runs north to south. Every third M7 track over the whole block is
+reserved for the chip's beam-data return bus: the block places no metal on
+these tracks, and its abstract leaves them open by one M7 spacing on each
+side, with every other M7 track obstructed. You can route the return bus on
+these 4,029 tracks straight across the block. M1 to M6 and M8 are obstructed
+over the whole block, and M9 outside the supply pins.
+
+Supply
+------
+
+The block has one supply, VDD at 0.70 V, and its ground VSS. Both come out
+as pins on the M9 straps of the mesh, which run north to south, 1.5 um wide
+on a 5 um pair pitch, and cross the M8 straps of the same pitch. The block
+was analysed with bumps on a 50 um grid over its whole area, VDD and VSS in a
+checkerboard, 16 columns by 6 rows with the first bump at (11.748, 16.615) um
+and a 20 um pad. Each bump feeds the M9 straps of its net under its pad. If
+your bump map differs, the block's drop figures below do not hold until you
+repeat the top's IR analysis with your map.
+
+Clocks
+------
+
+=======  =======  =============================  ========================================
+Clock    Port     Period                         Domain
+=======  =======  =============================  ========================================
+clk      clk      909 ps (10 ns in scan shift)   Splitter, lanes, links, MBIST, snapshot
+pclk     pclk     10 ns                          APB register file
+tck      tck      40 ns                          TAP
+=======  =======  =============================  ========================================
+
+The three clocks are asynchronous to each other, and every crossing between
+them is synchronized inside the block. Each clock drives its own tree from
+its pin. Clock insertion delay and the port budgets are in `Timing`_.
+
+Resets and their order
+----------------------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous. Each
+enters its domain at once and leaves it through a two-flop synchronizer on its
+own clock, so you can release them at any time while their clocks run.
+``trst_n`` resets the TAP directly. Hold ``tms`` high while you release
+``trst_n``.
+
+At power-up, assert all three with every clock running and hold them for at
+least 20 cycles of the slowest clock you run. No release order is required;
+the testbench releases ``trst_n``, then ``presetn``, then ``rst_n``. After the
+core reset, ``pix_ready`` rises only once the APB side has delivered a
+snapshot with the enable set, about 40 core cycles after both resets are
+released. Each reset alone has the effect that the interface description
+gives.
+
+Modes
+-----
+
+=========  ==============  ===========  ===================================================
+Mode       ``test_mode``   ``scan_en``  Use
+=========  ==============  ===========  ===================================================
+func       0               0            Streaming; APB and TAP live
+mbist      0               0            Memory BIST through the TAP; the macros leave the
+                                        data path while a run waits or runs
+shift      1               1            Scan shift at 10 ns on ``clk`` and ``pclk``
+capture    1               0            Scan capture at speed on ``clk``
+=========  ==============  ===========  ===================================================
+
+In test mode the reset synchronizers are bypassed, so ``rst_n`` and
+``presetn`` act as scanned data, and every clock gate is open.
+
+Scan
+----
+
+The block has 88 scan chains from ``scan_in[87:0]`` to ``scan_out[87:0]``.
+Chain ``9*k + j`` is chain ``j`` of lane ``k`` (407 or 408 flip-flops), and
+chains 72 to 87 are the top's (375 or 376). Every chain has a lockup latch at
+each change of clock and at each lane boundary, and the data inverts at every
+flip-flop, because the kit's scan flip-flops have only an inverting output.
+``pss_top_scan.def`` and ``pss_lane_scan.def`` give the chains as DEF
+SCANCHAINS sections, and ``pss_top_scan_chains.csv`` lists each chain with
+its ports, length, clock domains, lockup latches and the mode settings.
+
+Memory BIST
+-----------
+
+Every macro is tested through the TAP alone, in mode mbist:
+
+1. Reset the TAP (``trst_n``, or five TCK cycles with ``tms`` high).
+2. Shift MBIST_CMD (1000) with start = 1 and any select. All 80 macros run the
+   17N March with the solid and then the checkerboard background in
+   parallel, in 8,715 core cycles. If a frame is in progress, the run waits
+   for its end, and no new frame starts until the run has ended.
+3. Poll: shift MBIST_CMD with start = 0 and a select, idle at least 8 TCK
+   cycles in Run-Test/Idle, and shift out MBIST_RESULT (1001). The state
+   reads 3 when the run is done, and bit 27 shows whether every record of
+   every lane passed.
+4. Read each macro's record with its select (lane in bits 6:4, macro in 3:0).
+   A failing record gives the first failing address and its lowest failing
+   bit.
+
+The TAP instruction table is in ``pss_top_tap.csv``, and the response fields
+in the interface description.
+
+Timing
+------
+
+The timing model of the block is ``pss_top_slow.lib``, ``pss_top_typical.lib``
+and ``pss_top_fast.lib``, one for each corner (SS 0.63 V 100 C, TT, FF). Each
+was written in a session with that corner's libraries alone, from the final
+netlist with the lanes' timing views and that corner's sign-off parasitics.
+Its port slacks match the netlist's within 2 ps at every port, in a separate
+session with the same clocks, port delays and loads. Apply your cell-delay
+derate (5% on this block's sign-off) to the model's instance, as the block
+did for its lanes. The model covers mode func, including the scan ports.
+
+The port budgets, as a share of the clock period outside the block, are:
+
+============================  ==============  ===========================================
+Ports                         Clock           Time outside the block
+============================  ==============  ===========================================
+``pix_*``                     clk             410 ps of 909 ps
+``beam*``                     clk             365 ps of 909 ps
+``apb_*``                     pclk            50% of the period
+``tms``, ``tdi``, ``tdo*``    tck             40% of the period
+``scan_in*``, ``scan_out*``   clk (shift)     20% of the 10 ns shift period
+============================  ==============  ===========================================
+
+The block counts each budget from the mean clock arrival at its registers.
+The stand-alone constraint files ``pss_top_MODE_CORNER.sdc`` and
+``pss_lane_MODE_CORNER.sdc`` give every clock, port delay, case setting and
+exception as a plain value and source nothing. Each was written for one mode
+and one corner from a timing session on the final layout with that corner's
+sign-off parasitics, after the block's own constraints were read there. The
+written files count each budget from the block's clock port instead: an input
+delay is the budget plus the clock arrival at the reference register (the
+register nearest the mean arrival of the port's clock), late for ``-max`` and
+early for ``-min``. An output delay is the budget less the capture clock
+arrival at that register, early for ``-max`` and late for ``-min``, and less
+the common-path credit that its worst path shares with the register's clock.
+Each file's header names the register and its two arrivals. Read without the
+sign-off installation, every file gives the block's own setup and hold slack
+at every endpoint and port within 0.01 ps.
+
+Power
+-----
+
+Peak power is set by MBIST on every macro. Both workloads were measured with
+the sign-off command at the typical corner:
+
+====================  ===========  ==========  ========================================
+Workload              Block        Each lane   Top's own logic and clock
+====================  ===========  ==========  ========================================
+MBIST, all macros     320.7 mW     38.55 mW    12.3 mW
+Checkerboard stream   286.7 mW     34.28 mW    12.4 mW
+====================  ===========  ==========  ========================================
+
+The SRAMs count with 3.0 mW for each 256x64 macro and 2.0 mW for each 64x64
+macro. Static IR drop at that peak is given in the README's targets table for
+each level, with their sum against the 2.4% budget at peak.
+
+Views and how to rebuild them
+-----------------------------
+
+``make signoff`` builds both levels from this repository and runs the
+sign-off command on each, and ``make handoff`` then writes every view into
+``build/handoff``:
+
+===================================  =============================================
+File                                 Content
+===================================  =============================================
+``pss_top.gds``                      The block, lanes merged in
+``pss_lane.gds``                     One lane
+``pss_top.lef``, ``pss_lane.lef``    Abstracts
+``pss_top_CORNER.lib``               Timing model of the block
+``pss_lane_CORNER.lib``              Timing view of a lane
+``pss_top.v``, ``pss_lane.v``        Final netlists
+``LEVEL_SS.spef`` and so on          Sign-off parasitics of each level and corner
+``LEVEL_MODE_CORNER.sdc``            Stand-alone constraints
+``pss_top_scan.def`` and the CSV     Scan chains
+``pss_top_tap.csv``                  TAP instructions
+===================================  =============================================
+
+Estimates
+---------
+
+- The SRAM macros have typical timing views only. Every path through a macro
+  is timed with these at all corners, with a 10% cell-delay derate instead of
+  5%, so the slow and fast figures of those paths are estimates.
+- The SRAMs' power is the fixed figure above plus their Liberty's, not a
+  measured one.
+- Power is taken from a simulation without cell delays, so glitch power is
+  left out.
