@@ -614,6 +614,13 @@ for the chip's beam-data return bus and is blocked in the layout. M8 and M9
 carry only the supply mesh, fed from bumps on a 50 um grid with VDD and VSS in
 a checkerboard.
 
+The core grid's M7 straps, a VDD and VSS pair every 3.84 um on free tracks,
+join the mesh to the top's cell rails and to the lanes' M6 supply pins. Over
+each lane's centre line every free M7 track within 0.7 um also carries a
+strap, because the lane's merge, output slice and MBIST engine stand there,
+and the sign-off command draws a lane's current at the middle of its supply
+pins.
+
 A lane is 172.1 by 108.0 um. Its inner edge holds the ``in_*`` pins and the
 clock pin at its centre, and its outer edge the ``out_*`` pins. The side edges
 hold ``cfg_*``, ``bist_*`` and ``scan_*``. The eight boundary macros stand in a
@@ -671,6 +678,13 @@ leaves more than 400 ps for the wire. The MBIST run is 17 x 256 x 2 = 8,704
 operations plus 11 cycles of pipeline and control, 8,715 cycles against the
 20,000 allowed. The IR limit of 3% at 1.25 times peak power is 2.4% at peak,
 shared as 1.8% in the top and 0.6% in the lane.
+
+Peak power is the higher of two workloads: every lane streaming checkerboard
+dose with full overlap, and MBIST with every macro active. Each is averaged
+over a steady window that the bench prints (``peak_from_ns`` and
+``peak_to_ns``): two whole frames of streaming, and the MBIST run from 200
+cycles after its start command to 100 cycles before its end, with TCK at its
+constrained period. MBIST is the higher, so both levels' IR checks run on it.
 
 RTL freeze
 ----------
