@@ -21,7 +21,9 @@ route = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 equiv_check = cd $(1) && eqcheck --config job.yaml 2>&1 | tee check.log
 
 # Simulator: $(1) file list, $(2) top, $(3) seed
-simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+# Without a cap it starts a thread for every core, beside the layout and sign-off runs.
+SIM_THREADS ?= 4
+simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # Fail at once when a tool of this layer is missing
 .PHONY: tool-check
