@@ -114,14 +114,15 @@ Memory BIST
 Every macro is tested through the TAP alone, in mode mbist:
 
 1. Reset the TAP (``trst_n``, or five TCK cycles with ``tms`` high).
-2. Shift MBIST_CMD (1000) with start = 1 and any select. All 80 macros run the
-   17N March with the solid and then the checkerboard background in
-   parallel, in 8,715 core cycles. If a frame is in progress, the run waits
-   for its end, and no new frame starts until the run has ended.
+2. Load the instruction MBIST_CMD (1000) and shift the 8-bit data register
+   with start = 1 and any select. All 80 macros run the 17N March with the
+   solid and then the checkerboard background in parallel, in 8,715 core
+   cycles. If a frame is in progress, the run waits for its end, and no new
+   frame starts until the run has ended.
 3. Poll: shift MBIST_CMD with start = 0 and a select, idle at least 8 TCK
-   cycles in Run-Test/Idle, and shift out MBIST_RESULT (1001). The state
-   reads 3 when the run is done, and bit 27 shows whether every record of
-   every lane passed.
+   cycles in Run-Test/Idle, then load MBIST_RESULT (1001) and shift out its
+   48 bits. The state reads 3 when the run is done, and bit 27 shows whether
+   every record of every lane passed.
 4. Read each macro's record with its select (lane in bits 6:4, macro in 3:0).
    A failing record gives the first failing address and its lowest failing
    bit.
