@@ -17,13 +17,44 @@ read_spef $spef
 
 # Stop on parasitics of another layout
 # Sign-off extracts its own copy of the layout, so a layout that was rebuilt since leaves drivers without wires.
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# An input port that drives nothing, such as an unused APB data bit, has no wire to extract and is not counted.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found \d+ partially unannotated drivers} $annotation \
+        -> unannotated listed]} {
   puts "handoff: MISS the parasitic annotation of $spef cannot be read"
   exit 1
 }
-if {$unannotated > 0} {
-  puts "handoff: MISS $unannotated drivers have no parasitics in $spef, which belongs to another layout"
+set names [regexp -all -inline {\S+} $listed]
+if {[llength $names] != $unannotated} {
+  puts "handoff: MISS [llength $names] unannotated drivers listed where $unannotated were counted"
+  exit 1
+}
+set unloaded 0
+set missing {}
+foreach name $names {
+  set port [get_ports -quiet $name]
+  set driver [expr {[llength $port] ? $port : [get_pins -quiet $name]}]
+  if {[llength $driver] == 0} {
+    puts "handoff: MISS the unannotated driver $name is neither a port nor a pin"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  set loads {}
+  if {[llength $net]} {
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                 [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {[llength $loads] == 0} {
+    incr unloaded
+  } else {
+    lappend missing $name
+  }
+}
+if {$unloaded > 0} {
+  puts "handoff: $unloaded drivers without loads have no wires to annotate"
+}
+if {[llength $missing] > 0} {
+  puts "handoff: MISS [llength $missing] drivers have no parasitics in $spef, which belongs to another layout"
   exit 1
 }
 
