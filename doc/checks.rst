@@ -216,8 +216,11 @@ and writes their netlists from the same databases, in ``build/checks/``.
 Status
 ------
 
-The scan shift and reset checks pass on the RTL of both levels and on the
-routed lane and top netlists. The layout targets and flat timing have run on
-routed databases that were still being rebuilt, and flat timing only with the
-top's parasitics estimated from its placement. Neither has a result that can
-be signed off until both levels have passed a sign-off run.
+Every check passed on the final stages of both levels in the release run
+from a clean checkout (``runs/clean_signoff_2.rst``), after both levels had
+passed their sign-off runs: the layout targets with a summed drop of 2.105%
+at peak, flat timing on the sign-off parasitics of all nine netlists (setup
++30.2 ps, hold +9.9 ps, clock spread 54.2 ps), scan shift through all 88
+chains, the reset check with 12 top and 4 lane control outputs known, and the
+block BIST on the final netlists in 8,715 core cycles. Every test of the
+checks failed on its bad inputs in the same run.

@@ -212,7 +212,8 @@ Closure review
        from the pending list, and the run records that called them tool
        faults say so.
      - ``runs/peak_power.rst``; ``runs/top_ir_centre.rst`` (the top's power
-       and IR checks on the new limits).
+       and IR checks on the new limits); ``runs/clean_signoff_2.rst`` (both
+       checks pass in the top's whole run, and the pending list is empty).
    * - R2
      - serious
      - The peak workload was never compared with MBIST, so the IR margin of
@@ -220,7 +221,8 @@ Closure review
      - Both workloads are measured at both levels over a steady window.
        MBIST is the peak (38.55 mW a lane, 320.7 mW for the block), and both
        levels' power and IR checks run on it.
-     - ``runs/peak_power.rst``.
+     - ``runs/peak_power.rst``; ``runs/clean_signoff_2.rst`` (both levels'
+       power and IR checks on the MBIST workload).
    * - R3
      - moderate
      - The drops of the two levels add, and no figure showed their sum
@@ -228,7 +230,8 @@ Closure review
      - ``check-targets`` adds the worst drop of each level's sign-off report
        and fails above 2.4% at peak (3% at 1.25 times peak). Its test raises
        the top's drop to 2.1% and sees the miss.
-     - ``make check-targets`` on the routed levels; ``make test-checks``.
+     - ``make check-targets`` on the routed levels, 2.105% at peak in
+       ``runs/clean_signoff_2.rst``; ``make test-checks``.
    * - R4
      - moderate
      - ``make signoff`` had never been seen to run whole from a clean
@@ -236,7 +239,10 @@ Closure review
      - The target runs both layouts, both sign-off runs and every project
        check, orders the top's synthesis after the lane's views, and lets
        the lane's run go beside the top's layout.
-     - ``runs/clean_signoff_1.rst`` (the first run from a clean checkout).
+     - ``runs/clean_signoff_1.rst`` (the first run from a clean checkout,
+       stopped at the lane's record check); ``runs/clean_signoff_2.rst``
+       (the release run: SIGNOFF PASS at both levels and every project
+       check passed, from a clean checkout).
 
 Hand-off review
 ---------------
@@ -259,7 +265,8 @@ Hand-off review
        with the derivation stated in the integration notes.
      - ``make handoff-constraints``: each file read back without the
        sign-off installation gives the original's slack at every endpoint
-       and port within 0.01 ps; ``make test-handoff``.
+       and port within 0.01 ps; ``make test-handoff``. Both passed in the
+       release run (``runs/clean_signoff_2.rst``).
    * - R6
      - serious
      - The chip had no abstract or timing model of ``pss_top`` to place and
@@ -269,14 +276,14 @@ Hand-off review
        corner, each written in a session of its own.
      - ``make handoff-abstract`` and ``make handoff-models``: the model's
        port slacks match the netlist's within 2 ps at every port and
-       corner; ``make test-handoff``.
+       corner; ``make test-handoff``. Both passed in the release run.
    * - R7
      - serious
      - No simulation ran MBIST with every final netlist in place.
      - The top's final netlist with the eight lanes' final netlists runs the
        BIST through the TAP alone, clean and with one planted stuck cell.
      - ``make check-mbist-netlist`` in ``make signoff``;
-       ``make test-sim-mbist``.
+       ``make test-sim-mbist``. Both passed in the release run.
    * - R8
      - moderate
      - The integration notes that the requirements list were missing.

@@ -209,6 +209,14 @@ File                                 Content
 ``pss_top_tap.csv``                  TAP instructions
 ===================================  =============================================
 
+The three parasitics files of a level hold the same extraction, because the
+kit has one set of RC rules for every corner; the corners differ in their
+cell libraries. ``make handoff`` checks each view as it writes it: the
+abstract against the final layout, each timing model against the netlist at
+every port, each constraint file read back without the sign-off installation,
+the scan chains against the netlists and the TAP table against the RTL and
+the interface description.
+
 Estimates
 ---------
 

@@ -21,9 +21,12 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 `top_signoff_open`_    top    lane            sign-off, open   +48.2     0        +9.9     0         0      5,511.4
 `top_flat_ports`_      top    lane            ECO, flat time   +32.9     0        +10.0    0         0      5,526.2
 `top_signoff_eco`_     top    lane            sign-off, open   +44.0     0        +9.9     0         0      5,526.2
+`top_ir_centre`_       top    lane            sign-off, part   +16.0     0        +9.9     0         n/a    5,459.1
+`clean_signoff_2`_     top    lane            sign-off, pass   +16.0     0        +9.9     0         0      5,459.1
 `lane_first_route`_    lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
 `lane_port_buffers`_   lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
 `lane_signoff`_        lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
+`clean_signoff_2`_     lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
 =====================  =====  ==============  ===============  ========  =======  =======  ========  =====  =========
 
 .. _top_stub_route: top_stub_route.rst
@@ -36,13 +39,25 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 .. _top_signoff_open: top_signoff_open.rst
 .. _top_flat_ports: top_flat_ports.rst
 .. _top_signoff_eco: top_signoff_eco.rst
+.. _top_ir_centre: top_ir_centre.rst
+.. _clean_signoff_2: clean_signoff_2.rst
 .. _lane_first_route: lane_first_route.rst
 .. _lane_port_buffers: lane_port_buffers.rst
 .. _lane_signoff: lane_signoff.rst
 
-Three records stand outside the table: ``first_synthesis.rst`` (cell counts
+``top_ir_centre`` is the top rebuilt with supply straps over the lanes'
+centre lines (commit 8cab5ff), judged by partial runs of power, IR drop and
+slack. ``clean_signoff_2`` is the release run from a clean checkout, whose
+figures the README takes. Its lane row gives the worst register setup slack
+from the release run's slow parasitics, read with the stand-alone
+constraints of mode func.
+
+Five records stand outside the table: ``first_synthesis.rst`` (cell counts
 of both levels and the decisions they set), ``ir_trial.rst`` (the top's
-grid-only IR trial on the bump map) and ``lane_new_bench.rst`` (the lane's
-bench-driven checks on the extended bench). ``signoff.csv`` holds the figures that
+grid-only IR trial on the bump map), ``lane_new_bench.rst`` (the lane's
+bench-driven checks on the extended bench), ``peak_power.rst`` (power on both
+workloads at both levels) and ``clean_signoff_1.rst`` (the first build from a
+clean checkout, which stopped at the lane's record check).
+``signoff.csv`` holds the figures that
 sign-off recorded for both levels. ``pss_top_layout.png`` is drawn by
 ``scripts/layout_picture.py`` from the GDS of the last top run in the table.
