@@ -65,6 +65,24 @@ borrowing entry lockup latches, as in the sign-off run. The three parasitics
 files of each level are the same extraction, because the kit has one set of
 RC rules for every corner.
 
+Release bars
+------------
+
+The command's ``--release`` option applies its release bars, under which an
+open item fails. After the release run, both levels were run whole again with
+``--release`` on the same build, at commit 07a3406, each into a folder of its
+own:
+
+.. code-block:: text
+
+   SIGNOFF PASS pss_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pss_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports mark the run as a release run, and every figure equals the
+release run's. The lane's run took 19 minutes and the top's 2 h 21 min. The
+command does not write the record in a release run, so ``runs/signoff.csv``
+was not rewritten.
+
 Figures
 -------
 
