@@ -133,14 +133,25 @@ in the interface description.
 Timing
 ------
 
-The timing model of the block is ``pss_top_slow.lib``, ``pss_top_typical.lib``
-and ``pss_top_fast.lib``, one for each corner (SS 0.63 V 100 C, TT, FF). Each
-was written in a session with that corner's libraries alone, from the final
-netlist with the lanes' timing views and that corner's sign-off parasitics.
-Its port slacks match the netlist's within 2 ps at every port, in a separate
-session with the same clocks, port delays and loads. Apply your cell-delay
-derate (5% on this block's sign-off) to the model's instance, as the block
-did for its lanes. The model covers mode func, including the scan ports.
+The timing model of the block is one Liberty file for each mode and corner,
+``pss_top_MODE_CORNER.lib``, with the four modes of `Modes`_ and the corners
+slow (SS 0.63 V 100 C), typical (TT) and fast (FF). Time each of your modes
+with the block's model of that mode. Each file was written in a session of its
+own, with that mode's constraints and that corner's libraries alone, from the
+final netlist with the lanes' timing views and that corner's sign-off
+parasitics. Its port slacks match the netlist's within 2 ps at every port, in
+a separate session with the same clocks, port delays and loads. Apply your
+cell-delay derate (5% on this block's sign-off) to the model's instance, as
+the block did for its lanes.
+
+The block's constraints cut the scan ports in func, capture and mbist, but a
+model cannot carry that cut, so the models of those modes time the scan ports
+at the mode's clock. Cut them in your constraints of those modes. The shift
+model times them at the 10 ns shift clock, as the block's sign-off does.
+
+The ``area`` of the block's models and of the lane's timing views is the die
+outline of the abstract (773.496 by 283.230 um, 219,077.272 um2, for the
+block), not the area of the cells inside it.
 
 The port budgets, as a share of the clock period outside the block, are:
 
@@ -200,7 +211,7 @@ File                                 Content
 ``pss_top.gds``                      The block, lanes merged in
 ``pss_lane.gds``                     One lane
 ``pss_top.lef``, ``pss_lane.lef``    Abstracts
-``pss_top_CORNER.lib``               Timing model of the block
+``pss_top_MODE_CORNER.lib``          Timing model of the block
 ``pss_lane_CORNER.lib``              Timing view of a lane
 ``pss_top.v``, ``pss_lane.v``        Final netlists
 ``LEVEL_SS.spef`` and so on          Sign-off parasitics of each level and corner
@@ -213,9 +224,23 @@ The three parasitics files of a level hold the same extraction, because the
 kit has one set of RC rules for every corner; the corners differ in their
 cell libraries. ``make handoff`` checks each view as it writes it: the
 abstract against the final layout, each timing model against the netlist at
-every port, each constraint file read back without the sign-off installation,
+every port, the area of every Liberty file against the outline in the abstract
+of its cell, each constraint file read back without the sign-off installation,
 the scan chains against the netlists and the TAP table against the RTL and
 the interface description.
+
+``make handoff`` hands off release 1.1, whose top is the ECO of the 1.0 top:
+its layout in ``build/pss_top_eco``, its sign-off run ``pss_top_eco`` and its
+patched RTL in ``build/eco/rtl``. To hand off release 1.0 instead, name that
+level in make variables. Give the interface description of release 1.0 as
+well, because the TAP table is held to the IDCODE that the description
+states:
+
+.. code-block:: text
+
+   git show 07a3406:doc/interface.rst > build/interface_1_0.rst
+   make handoff HANDOFF_TOP=build/pss_top HANDOFF_TOP_SIGNOFF=pss_top HANDOFF_RTL=rtl \
+     HANDOFF_TOP_DEPS=top HANDOFF_INTERFACE=build/interface_1_0.rst
 
 Estimates
 ---------

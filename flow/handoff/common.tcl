@@ -48,7 +48,16 @@ proc handoff_ports {handle} {
         puts $handle [join [list port $side $name $direction none] \t]
         continue
       }
+
+      # Keep the worst path of all groups
+      # The paths come one per group, and a port can have several, such as a reset pin in shift, which reaches
+      # both the flops' clears and an output.
       set end [lindex $ends 0]
+      foreach other [lrange $ends 1 end] {
+        if {[$other slack] < [$end slack]} {
+          set end $other
+        }
+      }
       puts $handle [join [list port $side $name $direction [handoff_ps [$end slack]] \
         [handoff_ps [$end data_arrival_time]]] \t]
       incr count

@@ -6,8 +6,12 @@ set role [handoff_setting HANDOFF_ROLE]
 # Time the netlist with port delays that count from the clock ports, as a model's do
 if {$role eq "netlist"} {
   source flow/handoff/open.tcl
-  unset_path_exceptions -from [get_ports scan_in*]
-  unset_path_exceptions -to [get_ports scan_out*]
+
+  # Time the scan ports outside shift, as the model does
+  if {$mode ne "shift"} {
+    unset_path_exceptions -from [get_ports scan_in*]
+    unset_path_exceptions -to [get_ports scan_out*]
+  }
   set_propagated_clock [all_clocks]
   read_spef $spef
   write_sdc -digits 6 $out.ports.sdc
