@@ -29,13 +29,42 @@ Layout targets               ``check-targets``         Lane utilization 53%, cha
                                                        levels' worst drops at most 2.4% together
 ===========================  ========================  ================================================
 
-The make targets are defined in ``scripts/checks.mk``. The scan and reset
-checks and the layout targets read the stages named by ``CHECK_LANE_STAGE`` and
-``CHECK_TOP_STAGE`` (``place`` until the levels are routed), for example::
+The make targets are defined in ``scripts/checks.mk`` and
+``scripts/mbist.mk``. The scan, reset and BIST checks and the layout targets
+read the stages named by ``CHECK_LANE_STAGE`` and ``CHECK_TOP_STAGE``
+(``place`` until the levels are routed), for example::
 
    make check-scan-shift CHECK_LANE_STAGE=route CHECK_TOP_STAGE=route
 
 Every run leaves its bench, inputs and logs in ``build/checks/``.
+
+The checks read release 1.0 unless you set ``CHECK_LEVEL``. Release 1.1 is the
+ECO of the routed 1.0 top and keeps the 1.0 lane. You check it with
+``CHECK_LEVEL=eco`` (``frozen``, the default, names release 1.0)::
+
+   make check-mbist-netlist test-sim-mbist CHECK_LEVEL=eco
+
+The setting selects the top's layout, sign-off run, RTL and packages of the
+release. Its top exists only as a final layout, so ``CHECK_LEVEL=eco`` reads
+the ``finish`` stage of both levels unless you name other stages, and make
+writes the patched sources (``make eco-patch``) before a check reads them.
+
+================  ==========================  ===============================  ======================================
+Input             Read by                     Release 1.0 (default)            Release 1.1 (``CHECK_LEVEL=eco``)
+================  ==========================  ===============================  ======================================
+Top layout        Scan, reset, BIST, targets  ``build/pss_top/STAGE/pss_top``  ``build/pss_top_eco/STAGE/pss_top``
+Top sign-off run  Flat timing, summed drop    ``build/signoff/pss_top``        ``build/signoff/pss_top_eco``
+Top RTL           Reset (RTL run)             ``top_RTL``                      ``top_eco_RTL``
+Design package    Reset (RTL run), BIST       ``rtl/pss_pkg.sv``               ``build/eco/src/rtl/pss_pkg.sv``
+Reference model   BIST                        ``model/pss_ref_pkg.sv``         ``build/eco/src/model/pss_ref_pkg.sv``
+Results           Every check                 ``build/checks``                 ``build/checks/eco``
+================  ==========================  ===============================  ======================================
+
+Both releases read the lane's layout in ``build/pss_lane``, its sign-off run in
+``build/signoff/pss_lane``, its RTL (``lane_RTL``) and the cell models in
+``build/checks/cells``. The reset check's RTL run compiles the release's
+package ahead of the lane's RTL and the rest of the release's top RTL.
+``FLAT_TOP`` and ``FLAT_LANE`` still override the sign-off folders.
 
 Scan shift simulation
 ---------------------
@@ -100,7 +129,8 @@ Block BIST on the netlists
 The script simulates the top's final netlist with the eight lanes' final
 netlists and the testbench's macro models, driven through the TAP alone.
 ``test_mode`` and ``scan_en`` stay low, the pixel link and APB stay idle and the
-beam readies high. The bench reads IDCODE, then sends one MBIST_CMD start that
+beam readies high. The bench reads IDCODE, which must equal ``IDCODE_VALUE`` in
+the design package that the script is given, then sends one MBIST_CMD start that
 runs the 17N March with the solid and checkerboard backgrounds on all 80 macros
 at once. It polls until the run is done and reads all 80 records through
 MBIST_RESULT. Each record must answer its own select with the state done and
@@ -201,7 +231,8 @@ Scan shift           A scan flip-flop with ``SE`` tied low, a chain cut at a fli
 Four-state reset     The lane's reset taken from its blocks in the RTL, and from every load of
                      ``rst_n`` in the netlist
 Block BIST           One macro's chip select tied low in the lane netlist, the lane netlist left
-                     out, a simulation time-out, and a simulator crash
+                     out, a simulation time-out, the other release's packages, whose IDCODE
+                     differs, a design package without ``IDCODE_VALUE``, and a simulator crash
 Flat timing          Placed levels without a clock tree (skew), a missing parasitics file, and
                      lane parasitics cut to their first 1,000 nets
 Layout targets       A wider lane core, SLVT cells swapped in, cells named as hold buffers, a lane
@@ -212,6 +243,11 @@ Layout targets       A wider lane core, SLVT cells swapped in, cells named as ho
 
 The flat timing test estimates both levels' parasitics from their placement
 and writes their netlists from the same databases, in ``build/checks/``.
+
+``make test-sim-mbist`` runs on the netlists and packages of the release under
+check. The tests of the other four scripts plant their faults in the 1.0
+layouts at either setting of ``CHECK_LEVEL``, because they show how each script
+fails, not how a release passes.
 
 Status
 ------

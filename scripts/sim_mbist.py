@@ -22,7 +22,6 @@ LANES = 8
 LANE_MACROS = 10
 MACRO_CELLS = {"fakeram_256x64": 8, "fakeregfile_64x64": 2}
 CYCLE_LIMIT = 20_000
-IDCODE = 0x1505_3001
 STATES = {0: "idle", 1: "waiting", 2: "running", 3: "done", 4: "aborted"}
 DONE = 3
 RUNS = (1, 2)
@@ -38,6 +37,10 @@ FAULT = re.compile(r"fault lane (\d+) macro (\d+) address (\d+) bit (\d+) value 
 RECORD = re.compile(r"record run (\d) lane (\d+) macro (\d+) response 0x(\w+) expected 0x(\w+)")
 END = re.compile(r"end cycle (\d+)")
 ERROR = re.compile(r"error (.*)")
+
+COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
+IDCODE_VALUE = re.compile(r"\b(?:localparam|parameter)\b[^;]*?\bIDCODE_VALUE\s*=\s*([^;]+);")
+LITERAL = re.compile(r"(?:\d+)?\s*'[sS]?([hHdDbBoO])\s*([0-9a-fA-F_]+)|(\d[\d_]*)")
 
 
 def say(text):
@@ -76,6 +79,29 @@ def describe(record):
     if failed:
         return f"fail at address {address} (0x{address:02x}) bit {bit}"
     return "pass"
+
+
+def package_idcode(paths):
+    """Read IDCODE_VALUE from the design packages, which must agree on it."""
+    found = {}
+    for path in paths:
+        text = COMMENT.sub("", Path(path).read_text())
+        for match in IDCODE_VALUE.finditer(text):
+            literal = LITERAL.fullmatch(match.group(1).strip())
+            if not literal:
+                raise ValueError(f"IDCODE_VALUE in {path} is not a number: {match.group(1).strip()}")
+            if literal.group(3):
+                found[path] = int(literal.group(3).replace("_", ""))
+            else:
+                base = {"h": 16, "d": 10, "b": 2, "o": 8}[literal.group(1).lower()]
+                found[path] = int(literal.group(2).replace("_", ""), base)
+    if not found:
+        raise ValueError(f"no package gives IDCODE_VALUE ({', '.join(paths) or 'no --package given'})")
+    if len(set(found.values())) > 1:
+        raise ValueError("the packages disagree on IDCODE_VALUE: "
+                         + ", ".join(f"0x{code:08x} in {path}" for path, code in found.items()))
+    path, code = next(iter(found.items()))
+    return code, path
 
 
 def parse_fault(text):
@@ -163,6 +189,7 @@ class Results:
     def __init__(self):
         self.periods = None
         self.idcode = None
+        self.idcode_text = None
         self.before = None
         self.starts = {}
         self.polls = {run: [] for run in RUNS}
@@ -187,6 +214,7 @@ class Results:
                 f"tck {self.periods[2]} ns, with zero-delay cells")
         elif match := IDCODE_LINE.fullmatch(text):
             self.idcode = value(match.group(1))
+            self.idcode_text = match.group(1)
             say(f"IDCODE reads 0x{match.group(1)}")
         elif match := BEFORE.fullmatch(text):
             self.before = value(match.group(1))
@@ -311,6 +339,8 @@ def main():
             raise ValueError(f"no cell models in {arguments.cells}")
         if not simulator:
             raise ValueError("SIMULATOR is not set")
+        idcode, source = package_idcode(arguments.package)
+        say(f"expecting IDCODE 0x{idcode:08x}, the IDCODE_VALUE of {source}")
         netlists = []
         for index, path in enumerate(arguments.netlist):
             copy = work / f"netlist{index}_{Path(path).name}"
@@ -389,9 +419,10 @@ def main():
         misses.append(f"a macro model cannot take faults: {line}")
     for error in results.errors:
         misses.append(f"bench: {error}")
-    if results.idcode != IDCODE:
-        misses.append(f"IDCODE reads {results.idcode if results.idcode is None else hex(results.idcode)}, "
-                      f"expected 0x{IDCODE:08x}")
+    if results.idcode_text is None:
+        misses.append("the bench did not read IDCODE")
+    elif results.idcode != idcode:
+        misses.append(f"IDCODE reads 0x{results.idcode_text}, expected 0x{idcode:08x} from {source}")
     if results.before is None or decode(results.before)["state"] != 0:
         misses.append("MBIST is not idle after reset")
     if results.fault != arguments.fault:

@@ -5,15 +5,20 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 work=${MBIST_TEST_WORK:-build/checks/test-sim-mbist}
-lane=build/pss_lane/${CHECK_LANE_STAGE:-place}/pss_lane.v
-top=build/pss_top/${CHECK_TOP_STAGE:-place}/pss_top.v
+lane=${MBIST_TEST_LANE:-build/pss_lane/${CHECK_LANE_STAGE:-place}/pss_lane.v}
+top=${MBIST_TEST_TOP:-build/pss_top/${CHECK_TOP_STAGE:-place}/pss_top.v}
+packages=${MBIST_TEST_PACKAGES:-rtl/pss_pkg.sv model/pss_ref_pkg.sv}
+other_packages=${MBIST_TEST_OTHER_PACKAGES:-build/eco/src/rtl/pss_pkg.sv build/eco/src/model/pss_ref_pkg.sv}
 cells=${CHECK_CELLS:-build/checks/cells}
 threads=${CHECK_THREADS:-4}
-inputs="--package rtl/pss_pkg.sv --package model/pss_ref_pkg.sv --model tb/pss_fault_pkg.sv"
-inputs="$inputs --model tb/macros/fakeram_256x64.sv --model tb/macros/fakeregfile_64x64.sv"
+models="--model tb/pss_fault_pkg.sv --model tb/macros/fakeram_256x64.sv --model tb/macros/fakeregfile_64x64.sv"
 
-if [ -z "${SIMULATOR:-}" ] || [ ! -f "$lane" ] || [ ! -f "$top" ] || [ ! -f "$cells/cells.v" ]; then
-  echo "FAIL  the simulator, $lane, $top or the cell models are missing: run make test-sim-mbist"
+missing=""
+for file in "$lane" "$top" "$cells/cells.v" $packages $other_packages; do
+  [ -f "$file" ] || missing="$missing $file"
+done
+if [ -z "${SIMULATOR:-}" ] || [ -n "$missing" ]; then
+  echo "FAIL  the simulator or files are missing:${missing:- SIMULATOR}: run make test-sim-mbist"
   echo "0 passed, 1 failed"
   exit 1
 fi
@@ -21,13 +26,14 @@ rm -rf "$work"
 mkdir -p "$work"
 cp "$lane" "$work/lane.v"
 cp "$top" "$work/top.v"
+echo "netlists $top and $lane, packages $packages"
 
 # Run the check and keep its misses
 check() {
   local name=$1
   shift
-  python3 scripts/sim_mbist.py --top pss_top --cells "$cells" $inputs --threads "$threads" \
-    --work "$work/$name" "$@" > "$work/$name.log" 2>&1
+  python3 scripts/sim_mbist.py --top pss_top --cells "$cells" $(printf -- '--package %s ' $packages) $models \
+    --threads "$threads" --work "$work/$name" "$@" > "$work/$name.log" 2>&1
   echo $? > "$work/$name.rc"
   grep "MISS" "$work/$name.log" > "$work/$name.misses" || true
 }
@@ -89,6 +95,17 @@ if pgrep -f "$(realpath "$work")/time_out/files.f" > /dev/null; then
   echo "FAIL  time_out: the simulator still runs after the time-out"
   failed=$((failed + 1))
 fi
+
+echo "giving the packages of the other release ($other_packages)"
+(packages=$other_packages; check idcode --netlist "$work/top.v" --netlist "$work/lane.v")
+expect idcode "IDCODE reads 0x[0-9a-f]*, expected"
+
+# Drop the IDCODE from a copy of the design package
+echo "giving a design package without IDCODE_VALUE"
+read -ra package_list <<< "$packages"
+grep -v "IDCODE_VALUE" "${package_list[0]}" > "$work/no_idcode_pkg.sv"
+(packages="$work/no_idcode_pkg.sv ${package_list[*]:1}"; check no_idcode --netlist "$work/top.v" --netlist "$work/lane.v")
+expect no_idcode "no package gives IDCODE_VALUE"
 
 echo "letting the simulator crash"
 (export SIMULATOR='exit 139 # %FILES% %TOP% %SEED%'; check crash --netlist "$work/top.v" --netlist "$work/lane.v")
