@@ -217,6 +217,7 @@ clean-lane:
 # The top level adds its own rules here
 -include flow/top/top.mk
 -include flow/handoff/handoff.mk
+-include flow/eco/eco.mk
 
 # Project checks beside sign-off, and the protocol models
 include scripts/checks.mk
@@ -226,11 +227,15 @@ include scripts/mbist.mk
 # Continuous integration: the tests of the project's scripts, the bench with its coverage and mutants, the lane
 # through global placement with its equivalence and floorplan checks, and both levels' constraints
 # held to sign-off early (the top's on a netlist synthesized against views of the placed lane)
+# Release 1.1 runs the same on its patched copy, which make writes first.
 CI_OUT := $(BUILD)/signoff/ci
-.PHONY: ci ci-bench ci-lane ci-early
-ci: test ci-bench ci-lane ci-early
+.PHONY: ci ci-bench ci-bench-eco ci-lane ci-early ci-early-eco
+ci: test ci-bench ci-bench-eco ci-lane ci-early ci-early-eco
 ci-bench:
 	signoff run signoff/pss_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)-bench
+ci-bench-eco: eco-patch
+	signoff run signoff/pss_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(CI_OUT)-bench-eco
 ci-lane: lane-gplace lane-equiv-gplace check-floorplan-gplace
 ci-early: lane-gplace
 	signoff run signoff/pss_lane.toml --early $(BUILD)/pss_lane/gplace/pss_lane.def --out $(CI_OUT)-lane-early
@@ -239,36 +244,40 @@ ci-early: lane-gplace
 	signoff run signoff/pss_top.toml --early $(TOP)/synth/pss_top.v --out $(CI_OUT)-top-early \
 	  -D lane_lef=$(LANE)/abstract-place/pss_lane.lef -D lane_slow=$(LANE)/abstract-place/pss_lane_slow.lib \
 	  -D lane_fast=$(LANE)/abstract-place/pss_lane_fast.lib -D lane_typical=$(LANE)/abstract-place/pss_lane_typical.lib
+ci-early-eco: ci-early eco-patch
+	$(MAKE) top-eco-synth TOP_LANE_LIB=$(LANE)/abstract-place/pss_lane_slow.lib TOP_LANE_VIEWS_STAMP=$(LANE)/views-place.stamp
+	signoff run signoff/pss_top_eco.toml --early $(TOP_ECO)/synth/pss_top.v --out $(CI_OUT)-top-eco-early \
+	  -D lane_lef=$(LANE)/abstract-place/pss_lane.lef -D lane_slow=$(LANE)/abstract-place/pss_lane_slow.lib \
+	  -D lane_fast=$(LANE)/abstract-place/pss_lane_fast.lib -D lane_typical=$(LANE)/abstract-place/pss_lane_typical.lib
 
-# Sign-off of every level from a clean checkout: layouts to GDS, the command, the project's checks
+# Sign-off of every level from a clean checkout: the lane, the 1.0 top and its 1.1 ECO to GDS, the command on the
+# lane and the ECO, and the project's checks on the ECO
 # With make -j 2, the lane's run goes beside the top's layout, which needs only the lane's views.
 SIGNOFF_LANE_JOBS ?= 6
 SIGNOFF_JOBS ?= 12
-.PHONY: signoff signoff-lane signoff-top handoff
-signoff: signoff-top
-	$(MAKE) check-scan-shift check-reset-x check-mbist-netlist check-targets check-flat-timing test-checks \
-	  test-sim-mbist CHECK_LANE_STAGE=finish CHECK_TOP_STAGE=finish
+SIGNOFF_CHECKS := check-scan-shift check-reset-x check-mbist-netlist check-targets check-flat-timing test-checks \
+  test-sim-mbist
+.PHONY: signoff signoff-1.0 signoff-lane signoff-top signoff-top-eco handoff
+signoff: signoff-top-eco
+	$(MAKE) $(SIGNOFF_CHECKS) CHECK_LANE_STAGE=finish CHECK_TOP_STAGE=finish CHECK_LEVEL=eco
 signoff-lane: lane lane-equiv check-floorplan test
 	signoff run signoff/pss_lane.toml -j $(SIGNOFF_LANE_JOBS)
+signoff-top-eco: top-eco signoff-lane
+	signoff run signoff/pss_top_eco.toml -j $(SIGNOFF_JOBS)
+
+# Release 1.0, the frozen top that the ECO starts from
+signoff-1.0: signoff-top
+	$(MAKE) $(SIGNOFF_CHECKS) CHECK_LANE_STAGE=finish CHECK_TOP_STAGE=finish
 signoff-top: top signoff-lane
 	signoff run signoff/pss_top.toml -j $(SIGNOFF_JOBS)
 
 # Hand-off views: GDS, abstracts, timing models, netlists, parasitics, plain constraints, scan chains and the TAP
 # instruction table, from the signed-off layouts and the parasitics of their sign-off runs
-HANDOFF := $(BUILD)/handoff
-handoff: lane top handoff-views test-handoff
-	@mkdir -p $(HANDOFF)
-	cp $(LANE)/finish/pss_lane.gds $(LANE)/abstract/pss_lane.lef $(LANE)/abstract/pss_lane_*.lib $(HANDOFF)/
-	cp $(LANE)/finish/pss_lane.v $(TOP)/finish/pss_top.v $(HANDOFF)/
-	cp $(TOP)/gds/pss_top.gds $(TOP)/handoff/pss_top_scan_chains.txt $(HANDOFF)/
-	for level in pss_lane pss_top; do \
-	  for corner in SS FF TT; do \
-	    if [ -f $(BUILD)/signoff/$$level/parasitics/$$corner.spef ]; then \
-	      cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; \
-	    else echo "handoff: $$level $$corner parasitics missing: run make signoff first"; exit 1; fi; \
-	  done; \
-	done
-	@echo "handoff: views in $(HANDOFF)"
+# The top is the level that flow/handoff/handoff.mk selects. The views are written after the layouts, because
+# their stamps do not name the layout stages.
+handoff: lane $(HANDOFF_TOP_DEPS)
+	$(MAKE) handoff-views
+	$(MAKE) test-handoff
 
 .PHONY: FORCE
 FORCE:

@@ -290,6 +290,104 @@ Hand-off review
      - ``doc/integration.rst``.
      - Read against the requirements' hand-off list.
 
+Release 1.1 review
+------------------
+
+The plan of release 1.1 (the link refusal record as an ECO of the routed top,
+with spare cells and corrected hand-off views) was reviewed against the
+requirements, the interface description and the sign-off command's notes on
+ECOs, by working concrete cases through it. The release review of 1.0 added
+findings R9 to R13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - A ``[frozen]`` table whose ``except`` names only the new flops fails
+       on the spare flops, on the swept gates of replaced cones and on any
+       resized start cell that the legalizer shifts.
+     - The ``except`` list names the new flops, the spare cells and the
+       swept gates. Repairs hold every start cell and net, so no start cell
+       is resized or moved, and goals bound the cells added, removed and
+       moved and the nets rerouted.
+     - The ECO's sign-off run (``runs/top_eco.rst``).
+   * - E2
+     - serious
+     - The project's BIST simulation and the hand-off TAP check held the 1.0
+       IDCODE and read ``rtl/``, so on 1.1 they fail or hand off the 1.0 TAP
+       table.
+     - Both take the package and RTL of the level they check
+       (``CHECK_LEVEL=eco``, ``HANDOFF_RTL``), and the BIST simulation reads
+       IDCODE from the package.
+     - ``make test-sim-mbist`` (the other release's package fails with an
+       IDCODE miss) and ``make test-handoff`` (a 1.0 IDCODE against the 1.1
+       interface description fails).
+   * - E3
+     - serious
+     - New loads on ``beamK_ready`` and an ECO placer without regions can
+       pull a refusal flop far from its link and break the +16.0 ps setup
+       slack of the beam ready paths.
+     - The refusal is registered beside each link register, placed there
+       explicitly, and carried west through registers only.
+     - The slack table of the ECO record (``runs/top_eco.rst``).
+   * - E4
+     - serious
+     - A record taken only with completed frames never shows the stall that
+       keeps a frame from completing, and the writer's recovery by core
+       reset would clear it unseen.
+     - LINKS bits 15:8 show each link's refusal live.
+     - The bench case of a stall that lasts past the end of a frame.
+   * - E5
+     - serious
+     - The ECO's design file names patched files that exist only after make
+       applies the patch, so CI from a clean checkout fails on
+       ``pss_top_eco``.
+     - ``make eco-patch`` runs ahead of every CI step that reads
+       ``pss_top_eco``.
+     - CI (``ci-bench-eco``, ``ci-early-eco``).
+   * - R9
+     - moderate
+     - The Liberty area of the timing models was the cells' area (top
+       5,459 um2 against an outline of 219,077 um2, lane 9,389.9 um2 against
+       18,586.6 um2), so a chip tool budgeting area from Liberty sees a block
+       a fortieth of its size.
+     - Every handed-off Liberty carries the outline as its area.
+     - ``make handoff`` compares each Liberty's area with its LEF's size;
+       ``make test-handoff`` (a Liberty with the cells' area fails).
+   * - R10
+     - moderate
+     - The block's timing model covered mode func only, so the chip had no
+       model of the block in scan shift, capture or MBIST.
+     - A model for every mode and corner, each compared with the block's
+       timing in that mode at every port.
+     - ``make handoff-models`` (12 models within 2 ps of the netlist).
+   * - R11
+     - moderate
+     - Neither level carried spare cells, so any change after tapeout needs
+       new base layers.
+     - The ECO places 160 spare cells in eight groups of the top. The lanes
+       carry none, which stays open.
+     - The ECO's sign-off run; the spare list in the integration notes.
+   * - R12
+     - minor
+     - ``runs/signoff.csv`` held the top's cell area and wire length from
+       before the centre-line straps.
+     - A run with ``--record`` of each final layout, with the file committed.
+     - The ECO's sign-off run with ``--record``.
+   * - R13
+     - moderate
+     - The command's DRC deck and its mutants were judged on one draw only:
+       40 of the lane's 198 windows and 453 of the top's 2,262.
+     - Runs of ``drc`` and ``mutants`` with seeds 1, 2 and 3 at both levels.
+     - ``runs/drc_seeds.rst``.
+
 Mutants the bench cannot catch
 ------------------------------
 

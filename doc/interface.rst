@@ -68,12 +68,15 @@ the access phase.
 ==========  ========  ====  ======================================  =====================
 Address     Name      Type  Fields                                  Reset
 ==========  ========  ====  ======================================  =====================
-0x000       ID        RO    31:0 0x5053_0100                        0x5053_0100
+0x000       ID        RO    31:0 0x5053_0110                        0x5053_0110
 0x004       CTRL      RW    0 enable                                0
 0x008       STATUS    RO    0 this snapshot starts a frame,          0
                             1 MBIST waiting or running,
                             2 enable in this snapshot,
                             31:16 frames completed (wraps)
+0x00C       LINKS     RO    7:0 link K refused a beat in the last   0
+                            completed frame,
+                            15:8 link K holds a refused beat now
 0x010       FRAME     RW    15:0 rows a frame                       0x0000_0400
 0x014       STRIPE    RW    11:0 P, 19:16 O                         0x0000_0040
 0x020+4k    LANEk     RW    11:0 offset, 19:16 dx, 27:24 dy          0
@@ -83,7 +86,7 @@ A transfer returns ``apb_slverr`` and changes nothing when:
 
 - it writes FRAME with 0 rows, or STRIPE with ``P = 0``, ``O > 8`` or
   ``P < O``;
-- it writes ID or STATUS;
+- it writes ID, STATUS or LINKS;
 - its address is not in the table or its bits 1:0 are not 0 (reads return 0).
 
 Reserved bits are ignored on write and read as 0.
@@ -107,6 +110,65 @@ STATUS read during a handshake                         The value of the previous
 A write during an APB reset                            Not taken (``apb_ready`` low)
 =====================================================  ===========================================
 
+Link refusals
+~~~~~~~~~~~~~
+
+The beam links are meant to run without backpressure, because the writer
+aligns all eight passes to the shot clock. LINKS tells you when a link broke
+that alignment. A refusal by link K is a rising edge of ``clk`` on which
+``beamK_valid`` is high and ``beamK_ready`` is low.
+
+Bits 7:0 are a record that travels with the status word. The core collects
+refusals in a window that opens on the core edge where it raises a snapshot
+request and closes on the edge where it raises the next one. That request is
+raised only when the splitter is idle, which it is only after every link has
+drained, so every beat of a frame falls in the window that the frame's own
+snapshot opened. The next frame's beats can reach the links before that
+snapshot's handshake has ended, and they fall in the next window. A window in
+which a frame completed replaces the record at its closing request, and the
+record reaches LINKS on the same ``pclk`` edge on which STATUS takes the
+status word of that request. A window without a completed frame (the repeated
+snapshots of an idle or disabled splitter) leaves the record as it is. So
+after a frame completes, LINKS bits 7:0 and STATUS bits 31:16 change together,
+and bits 7:0 then hold that frame's record until the next frame completes.
+
+Bits 15:8 are live. The core registers each link's refusal on the edge after
+it and brings that level into ``pclk`` through a two-flop synchronizer, so bit
+``8+K`` follows a refusal within one ``clk`` cycle and three ``pclk`` edges. A
+stall that keeps a frame from completing stops the snapshots, so it never
+reaches bits 7:0. It is seen in bits 15:8 for as long as it lasts, and before
+a core reset by which the writer may recover clears it.
+
+Release 1.0 (ID 0x5053_0100, IDCODE 0x1505_3001) has no LINKS register. There
+a read or write of 0x00C returns ``apb_slverr``.
+
+=====================================================  ===========================================
+Requests that meet                                     Outcome
+=====================================================  ===========================================
+A refusal of a frame's last beat                       In that frame's record, because the frame
+                                                       completes only after every link has drained
+A refusal of the next frame's first beat, during the   In the next frame's record
+handshake that follows a frame
+A refusal during a snapshot handshake                  In the window of that handshake's request,
+                                                       so in the record of the frame that it starts
+LINKS read during a handshake                          Bits 7:0 as STATUS: the previous value until
+                                                       the edge on which STATUS changes. Bits 15:8
+                                                       live
+A stall that lasts past the end of a frame             The frame does not complete. Bits 7:0 keep
+                                                       the previous frame's record and bit ``8+K``
+                                                       stays high while link K refuses
+Core reset in mid-frame with a refusal recorded        The window and the record clear and bits
+                                                       15:8 fall. Bits 7:0 read 0 from the first
+                                                       handshake after release, which ends about
+                                                       40 core cycles after it
+APB reset in mid-frame with a refusal recorded         LINKS reads 0 after release. Bits 15:8
+                                                       are live again from the third ``pclk`` edge
+                                                       after it. Bits 7:0 stay 0 until the frame
+                                                       completes, and its handshake then brings
+                                                       the frame's record, with the refusals
+                                                       before the reset
+=====================================================  ===========================================
+
 TAP
 ---
 
@@ -120,7 +182,7 @@ Instruction   Code  Length  Data register
 ============  ====  ======  ================================================================
 EXTEST        0000  1       Bypass
 SAMPLE        0001  1       Bypass
-IDCODE        0010  32      0x1505_3001, selected after reset
+IDCODE        0010  32      0x2505_3001, selected after reset
 MBIST_CMD     1000  8       7 start, 6:4 lane, 3:0 macro; captures 0
 MBIST_RESULT  1001  48      Response held by the TAP
 BYPASS        1111  1       Bypass, captures 0
@@ -183,8 +245,9 @@ Reset       Seen at the ports
 rst_n       ``pix_ready`` and every ``beamK_valid`` fall at once and stay low until after
             release; beats in flight are lost. After release ``pix_ready`` rises only when
             a snapshot with enable set has arrived (about 40 core cycles), and the next
-            accepted beat starts a new frame. MBIST reads idle.
+            accepted beat starts a new frame. MBIST reads idle. The link record clears.
 presetn     ``apb_ready`` falls at once; registers read their reset values after release.
+            LINKS reads 0.
             Streaming continues to the end of the current frame, then stops, because the
             next snapshot carries enable = 0.
 trst_n      The TAP returns to Test-Logic-Reset with IDCODE selected and its held MBIST

@@ -383,12 +383,15 @@ whose reads return 0. Addresses are byte addresses, and bits 1:0 must be 0.
 ==========  ========  ====  ===================================  =========================
 Address     Name      Type  Fields                               Reset
 ==========  ========  ====  ===================================  =========================
-0x000       ID        RO    31:0 block identifier                0x5053_0100
+0x000       ID        RO    31:0 block identifier                0x5053_0110
 0x004       CTRL      RW    0 enable                             0
 0x008       STATUS    RO    0 this snapshot starts a frame,      0
                             1 MBIST waiting or running,
                             2 ``CTRL.enable`` in this snapshot,
                             31:16 frames completed
+0x00C       LINKS     RO    7:0 links that refused a beat in     0
+                            the last completed frame,
+                            15:8 links holding a refused beat
 0x010       FRAME     RW    15:0 rows a frame (1 to 65535)       1024
 0x014       STRIPE    RW    11:0 ``P`` (1 to 4095),              P = 64, O = 0
                             19:16 ``O`` (0 to 8)
@@ -401,6 +404,33 @@ check sees the pair that will take effect. Reserved bits are ignored on write
 and read as 0. STATUS is the core's status word of the last snapshot
 handshake, which runs continuously while the splitter is idle and once at the
 start of each frame, so it describes the moment of that handshake.
+
+Link refusals
+~~~~~~~~~~~~~
+
+The writer aligns all eight passes to its shot clock, so the beam links are
+meant to run without backpressure. Release 1.1 records every link that refuses
+a beat, because a refusal breaks that alignment. A register beside each link
+register (``link_refused``) takes ``beamK_valid`` high with ``beamK_ready``
+low on every core edge. Its output travels west through registers only, so
+the ready path keeps its one gate. The snapshot logic ORs it into a window
+(``links_window``) that opens on the core edge that raises ``snap_req`` and
+closes on the next such edge. When a frame completed inside the window, the
+window replaces the record (``status_links``) at its closing request, and the
+record travels with the status word into LINKS bits 7:0. Because the request
+is raised only when every stage and link has drained, each frame's beats fall
+in the window that its own snapshot opened, and the next frame's beats, which
+can reach the links during that handshake, fall in the next.
+
+A stall that keeps a frame from completing stops the snapshots. So LINKS bits
+15:8 show each link's refusal register live, through a two-flop synchronizer
+into ``pclk`` for each link. The writer can read which link holds the frame
+before it recovers with a core reset, which clears the record.
+
+Release 1.0 (ID 0x5053_0100, IDCODE 0x1505_3001) has no LINKS register and
+gives the writer no record of a refusal. Release 1.1 changes nothing else at
+the ports, in the lanes or in the other registers. It is built as an ECO of
+the routed 1.0 top, described under `Release 1.1 ECO`_.
 
 Test
 ----
@@ -498,7 +528,7 @@ Instruction   Code    DR bits   Data register
 ============  ======  ========  ============================================================
 EXTEST        0000    1         Bypass
 SAMPLE        0001    1         Bypass
-IDCODE        0010    32        0x1505_3001 (version 1, part 0x5053, manufacturer field 0)
+IDCODE        0010    32        0x2505_3001 (version 2, part 0x5053, manufacturer field 0)
 MBIST_CMD     1000    8         7 start, 6:0 macro select (lane in 6:4, macro in 3:0)
 MBIST_RESULT  1001    48        Response, captured at Capture-DR
 BYPASS        1111    1         Bypass
@@ -695,3 +725,50 @@ utilization (52.9% at the floorplan, with the synthesized lane and its scan
 flip-flops), and a block of 773.5 by 283.2 um around eight lanes. Any later
 RTL change needs a reason from a report, a review finding or a failing test,
 and the commit that makes it names that reason.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made as a block owner changes a block that other teams already
+hold: the lanes, the ports and the outline stay, and the change is an ECO of
+the routed 1.0 top. The 1.0 sources in ``rtl/``, ``tb/`` and ``model/`` and
+the 1.0 scripts and sign-off configuration stay as they are, so that
+``make signoff-1.0`` still rebuilds and signs off 1.0. The RTL and testbench
+changes are one patch, ``eco/pss_top_1_1.patch``, which ``make eco-patch``
+applies to a copy in ``build/eco/src`` and for which it writes the design file
+``build/eco/design.json``.
+
+The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
+
+1. Synthesis builds the patched top with the 1.0 script and lane view.
+2. ``scripts/eco_cones.py`` evaluates every register's fan-in cone in the 1.0
+   and 1.1 netlists under the same random values at the registers, ports and
+   lane pins, and lists the registers that are new (49) or whose cone changed
+   (19: APB read data bits 15:0, the APB error flag, and TAP data register
+   bits 28 and 29, which capture the new IDCODE).
+3. ``scripts/eco_patch.py`` lists the gates of those cones in the 1.1
+   netlist, down to registers, ports, lane pins and the reset bypasses, which
+   the layout rebuilt and which are referred to by their synthesized net.
+4. The layout script removes the fillers, locks every start cell, creates the
+   cones' gates and the new flops as scan flops, connects each leaf to the
+   nearest buffered copy of its signal, and sweeps the old gates that fed
+   only the changed registers. Each new cell starts at the mean place of the
+   cells that it connects, and each ``link_refused`` flop beside its link's
+   ``main_valid`` register.
+5. Each new flop joins a scan chain of its clock after the nearest start flop
+   whose successor has the same clock, a synchronizer's two stages together.
+   Each clock pin goes to the leaf net of the nearest start flop on the same
+   clock.
+6. Spare cells go into eight groups where the top's logic lies (see the
+   integration notes).
+7. The legalizer places the new cells. Repairs then run with every start cell
+   and net held by dont_touch, so they size and buffer only the new logic.
+8. The wires of every net whose pins changed are removed, and the router
+   routes them again. Fillers and supply connections follow, and the GDS is
+   merged as for 1.0.
+
+Its sign-off configuration ``signoff/pss_top_eco.toml`` has the same limits
+as the top, a ``[frozen]`` table that keeps the 1.0 pins, outline, placement
+and clock tree except for the added flops and the swept gates, and goals on
+the cells added, removed and moved and the nets rerouted.
+

@@ -1,0 +1,99 @@
+# Release 1.1: the patched copy and the ECO of the routed top
+
+ECO := $(BUILD)/eco
+ECO_SOURCE := $(ECO)/src
+ECO_PATCH := eco/pss_top_1_1.patch
+ECO_DESIGN := $(ECO)/design.json
+
+# Copy the frozen sources and apply the patch
+# The copy is rebuilt whenever the patch or a frozen source changes, so that it never mixes two releases.
+.PHONY: eco-patch
+eco-patch: $(ECO)/patch.stamp
+$(ECO)/patch.stamp: FORCE
+	@mkdir -p $(ECO)
+	@$(STAMP) $@ --inputs $(ECO_PATCH) scripts/eco_design.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv model/*.sv)) \
+	  --outputs $(ECO_DESIGN) \
+	  -- 'rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb model design.json $(ECO_SOURCE)/ && \
+	     patch -s -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH) && \
+	     $(PYTHON) scripts/eco_design.py --copy $(ECO_SOURCE) --out $(ECO_DESIGN)'
+
+# Synthesize the patched top against the same lane view as the frozen top
+TOP_ECO := $(BUILD)/pss_top_eco
+top_eco_RTL = $(ECO_SOURCE)/rtl/pss_pkg.sv $(filter-out %/pss_pkg.sv %/pss_lane% %/pss_sram_%,$(sort $(wildcard $(ECO_SOURCE)/rtl/pss_*.sv)))
+.PHONY: top-eco-synth
+top-eco-synth: $(TOP_ECO)/synth.stamp
+$(TOP_ECO)/synth.stamp: $(ECO)/patch.stamp $(TOP_LANE_VIEWS_STAMP) FORCE
+	@mkdir -p $(TOP_ECO)/synth
+	@$(STAMP) $@ --inputs $(top_eco_RTL) $(top_SDC) tools/synth.tcl $(SLOW_LIBS) $(TOP_LANE_LIB) \
+	  --vars "$(THREADS) $(top_DONT_USE) $(top_RESET) $(SYNTH_VERSION)" \
+	  --outputs $(TOP_ECO)/synth/pss_top.v \
+	  -- 'SYNTH_TOP=pss_top SYNTH_RTL="$(top_eco_RTL)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(TOP_LANE_LIB)" \
+	     SYNTH_DONT_USE="$(top_DONT_USE)" SYNTH_RESET="$(top_RESET)" SYNTH_SDC=$(top_SDC) \
+	     SYNTH_OUT=$(TOP_ECO)/synth THREADS=$(THREADS) \
+	     $(call synthesize,$(TOP_ECO)/synth)'
+
+# Registers whose fan-in cone differs from the frozen top's, and the edits that bring those cones in
+ECO_LIBS = $(SLOW_LIBS) $(TOP_LANE_LIB)
+ECO_CLOCKS := clk pclk tck
+.PHONY: top-eco-edits
+top-eco-edits: $(TOP_ECO)/edits.stamp
+$(TOP_ECO)/edits.stamp: $(TOP_ECO)/synth.stamp $(TOP)/synth.stamp FORCE
+	@$(STAMP) $@ --inputs $(TOP)/synth/pss_top.v $(TOP_ECO)/synth/pss_top.v scripts/eco_cones.py scripts/eco_patch.py \
+	  $(ECO_LIBS) --vars "$(ECO_CLOCKS)" --outputs $(TOP_ECO)/cones.tsv $(TOP_ECO)/edits.tsv \
+	  -- '$(PYTHON) scripts/eco_cones.py --old $(TOP)/synth/pss_top.v --new $(TOP_ECO)/synth/pss_top.v --top pss_top \
+	       $(foreach lib,$(ECO_LIBS),--lib $(lib)) --out $(TOP_ECO)/cones.tsv | tee $(TOP_ECO)/cones.log && \
+	     $(PYTHON) scripts/eco_patch.py --netlist $(TOP_ECO)/synth/pss_top.v --old $(TOP)/synth/pss_top.v --top pss_top --cones $(TOP_ECO)/cones.tsv \
+	       $(foreach lib,$(ECO_LIBS),--lib $(lib)) $(foreach clock,$(ECO_CLOCKS),--clock $(clock)) \
+	       --out $(TOP_ECO)/edits.tsv | tee -a $(TOP_ECO)/cones.log'
+
+# Apply the edits to the routed 1.0 top, place and route the new cells
+ECO_FLOW_ENV = FLOW_DESIGN=pss_top FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(TOP_LIBS)" \
+  FLOW_FAST_LIBS="$(TOP_FAST_LIBS)" FLOW_SDC=$(top_SDC) FLOW_SETTINGS=$(top_FLOW)/settings.tcl \
+  FLOW_HOOK=$(TOP_ROUTER_HOOK) FLOW_DONT_USE="$(top_DONT_USE)"
+.PHONY: top-eco-layout
+top-eco-layout: $(TOP_ECO)/finish.stamp
+$(TOP_ECO)/eco.stamp: $(TOP_ECO)/edits.stamp $(TOP)/finish.stamp FORCE
+	@mkdir -p $(TOP_ECO)/eco
+	@$(STAMP) $@ --inputs $(TOP)/finish/pss_top.odb $(TOP_ECO)/edits.tsv flow/eco/eco.tcl flow/eco/slacks.tcl \
+	  $(TOP_TIMING_SCRIPTS) $(top_SDC) $(TOP_ROUTER_INPUTS) \
+	  --vars "$(THREADS) $(ROUTER_VERSION) $(top_DONT_USE)" \
+	  --outputs $(TOP_ECO)/eco/pss_top.odb $(TOP_ECO)/eco/pss_top.def $(TOP_ECO)/eco/pss_top.v \
+	  -- '$(ECO_FLOW_ENV) FLOW_REPORTS=$(TOP_ECO)/eco FLOW_OUT=$(TOP_ECO)/eco/pss_top FLOW_IN=$(TOP)/finish/pss_top.odb \
+	     ECO_EDITS=$(TOP_ECO)/edits.tsv $(call route,flow/eco/eco.tcl,$(TOP_ECO)/eco/eco.log)'
+
+# Route until clean, fill and time the ECO
+$(TOP_ECO)/finish.stamp: $(TOP_ECO)/eco.stamp FORCE
+	@mkdir -p $(TOP_ECO)/finish
+	@$(STAMP) $@ --inputs $(TOP_ECO)/eco/pss_top.odb $(TOP_ECO)/eco/eco_drc.rpt flow/eco/finish.tcl flow/eco/slacks.tcl \
+	  $(TOP_TIMING_SCRIPTS) $(top_SDC) $(TOP_ROUTER_INPUTS) \
+	  --vars "$(THREADS) $(ROUTER_VERSION) $(top_DONT_USE)" \
+	  --outputs $(TOP_ECO)/finish/pss_top.odb $(TOP_ECO)/finish/pss_top.def $(TOP_ECO)/finish/pss_top.v \
+	  -- '$(ECO_FLOW_ENV) FLOW_REPORTS=$(TOP_ECO)/finish FLOW_OUT=$(TOP_ECO)/finish/pss_top \
+	     FLOW_IN=$(TOP_ECO)/eco/pss_top.odb $(call route,flow/eco/finish.tcl,$(TOP_ECO)/finish/finish.log)'
+
+# Merge the ECO's GDS, as the frozen top's
+.PHONY: top-eco-gds
+top-eco-gds: $(TOP_ECO)/gds.stamp
+$(TOP_ECO)/gds.stamp: $(TOP_ECO)/finish.stamp $(TOP_LANE_GDS_STAMP) FORCE
+	@mkdir -p $(TOP_ECO)/gds
+	@$(STAMP) $@ --inputs $(TOP_ECO)/finish/pss_top.def $(top_FLOW)/gds.py $(TOP_LEFS) $(TOP_CELL_GDS) $(TOP_LANE_GDS) \
+	  --vars "$(TOP_GDS_ALLOW_EMPTY)" --outputs $(TOP_ECO)/gds/pss_top.gds \
+	  -- '$(TOP_GDS_PYTHON) $(top_FLOW)/gds.py --def $(TOP_ECO)/finish/pss_top.def --top pss_top \
+	     --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(abspath $(TOP_LEFS)) --cells $(TOP_CELL_GDS) \
+	     $(if $(TOP_LANE_GDS),--block pss_lane=$(TOP_LANE_GDS)) --allow-empty "$(TOP_GDS_ALLOW_EMPTY)" \
+	     --out $(TOP_ECO)/gds/pss_top.gds 2>&1 | tee $(TOP_ECO)/gds/gds.log'
+
+# Trace the ECO's scan chains, with the new flops in them
+.PHONY: top-eco-scan-chains
+top-eco-scan-chains: $(TOP_ECO)/scan_chains.stamp
+$(TOP_ECO)/scan_chains.stamp: $(TOP_ECO)/finish.stamp FORCE
+	@mkdir -p $(TOP_ECO)/handoff
+	@$(STAMP) $@ --inputs $(TOP_ECO)/finish/pss_top.odb $(top_FLOW)/scan_chains.tcl $(top_FLOW)/settings.tcl \
+	  $(top_PACKAGE) $(TOP_LANE_SCAN) --vars "$(ROUTER_VERSION)" --outputs $(TOP_ECO)/handoff/pss_top_scan_chains.txt \
+	  -- 'SCAN_DB=$(TOP_ECO)/finish/pss_top.odb SCAN_OUT=$(TOP_ECO)/handoff/pss_top_scan_chains.txt \
+	     SCAN_LANE_REPORT=$(TOP_LANE_SCAN) FLOW_SETTINGS=$(top_FLOW)/settings.tcl \
+	     $(call route,$(top_FLOW)/scan_chains.tcl,$(TOP_ECO)/handoff/scan_chains.log)'
+
+# The whole ECO: patched sources, layout, GDS and scan chains
+.PHONY: top-eco
+top-eco: top-eco-gds top-eco-scan-chains

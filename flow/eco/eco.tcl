@@ -1,0 +1,780 @@
+# Release 1.1 ECO on the routed 1.0 top
+
+source flow/common/open.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use [flow_setting FLOW_DONT_USE]
+set ::clock_tree_built 1
+source flow/top/scenes.tcl
+set_propagated_clock [all_clocks]
+source flow/top/figures.tcl
+source flow/top/detail_route.tcl
+set edits_file [flow_setting ECO_EDITS]
+
+source flow/eco/slacks.tcl
+
+# Time the start on extracted wires
+time_extracted $reports/eco_start.spef
+path_slacks before
+stage_figures eco_before
+
+# Note every start cell's master and place, to find what the edits and repairs change
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Note each net's pins, to find the nets whose wires must be routed again
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set places {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend places "[$inst getName]/[[$term getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+
+# Take out the fillers and lock every start cell
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+
+# Centre of an instance, in database units
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The nets that carry one signal: a net and every net that buffers on it drive, port nets last
+proc buffered_copies {net} {
+  set copies [list $net]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach term [[lindex $copies $index] getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [lsearch -exact $copies $output] < 0} {
+        lappend copies $output
+      }
+    }
+  }
+  set inside {}
+  foreach copy $copies {
+    if {[llength [$copy getBTerms]] == 0} {
+      lappend inside $copy
+    }
+  }
+  if {[llength $inside]} {
+    return $inside
+  }
+  return $copies
+}
+
+# Place of a net: its driver, or else its first pin
+proc net_place {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [centre [$driver getInst]]
+  }
+  foreach port [$net getBTerms] {
+    set box [$port getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach term [$net getITerms] {
+    return [centre [$term getInst]]
+  }
+  error "eco: net [$net getName] has no pin"
+}
+
+# Find a pin of an instance by its name in the netlist, bus bits included
+proc find_pin {inst pin} {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getName] eq $pin} {
+      return $term
+    }
+  }
+  error "eco: [$inst getName] has no pin $pin"
+}
+
+proc find_cell {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: the database has no instance $name"
+  }
+  return $inst
+}
+
+# Read the edits
+set edits [open $edits_file]
+set new_cells {}
+set new_flops {}
+set changed {}
+set connections {}
+while {[gets $edits line] >= 0} {
+  set fields [split $line \t]
+  switch [lindex $fields 0] {
+    gate {
+      lappend new_cells [lindex $fields 1] [lindex $fields 2]
+    }
+    flop {
+      lappend new_flops [lindex $fields 1] [lindex $fields 2]
+    }
+    pin {
+      lappend connections [lrange $fields 1 3]
+    }
+    changed {
+      lappend changed [lindex $fields 1]
+    }
+    default {
+      error "eco: unknown edit '$line'"
+    }
+  }
+}
+close $edits
+puts "eco: [expr {[llength $new_cells] / 2}] gates, [expr {[llength $new_flops] / 2}] flops and [llength $changed] changed registers to bring in"
+
+# Create the cells, each flop as its scan twin
+set created {}
+foreach {name master} $new_cells {
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no master $master"
+  }
+  odb::dbInst_create $block $cell $name
+  lappend created $name
+}
+foreach {name master} $new_flops {
+  if {![regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> drive suffix]} {
+    error "eco: $name is a $master, which has no scan twin"
+  }
+  odb::dbInst_create $block [$db findMaster SDFHx${drive}_$suffix] $name
+  lappend created $name
+}
+
+# Sort the connections: new nets, nets the database has, ties and clocks
+set new_nets [dict create]
+set anchors [dict create]
+set neighbours [dict create]
+foreach name $created {
+  dict set anchors $name {}
+  dict set neighbours $name {}
+}
+foreach connection $connections {
+  lassign $connection name pin reference
+  lassign [split $reference :] kind what
+  if {$kind eq "new"} {
+    dict lappend new_nets $what [list $name $pin]
+  }
+}
+
+# Find the database net of a reference outside the cones
+proc existing_net {reference} {
+  global block
+  set kind [lindex [split $reference :] 0]
+  set what [join [lrange [split $reference :] 1 end] :]
+  switch $kind {
+    flop {
+      set slash [string last / $what]
+      set term [find_pin [find_cell [string range $what 0 [expr {$slash - 1}]]] [string range $what [expr {$slash + 1}] end]]
+      if {[$term getNet] eq "NULL"} {
+        error "eco: $what drives no net"
+      }
+      return [$term getNet]
+    }
+    macro {
+      set slash [string last / $what]
+      set term [find_pin [find_cell [string range $what 0 [expr {$slash - 1}]]] [string range $what [expr {$slash + 1}] end]]
+      return [$term getNet]
+    }
+    port {
+      set port [$block findBTerm $what]
+      if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "eco: no port $what"
+      }
+      return [$port getNet]
+    }
+    net {
+      # A net of the synthesized netlist, taken ahead of any port buffer that it ends in
+      set net [$block findNet $what]
+      if {$net eq "NULL"} {
+        error "eco: the database has no net $what"
+      }
+      while {[llength [$net getBTerms]] && [$net getFirstOutput] ne "NULL"} {
+        set buffer [[$net getFirstOutput] getInst]
+        if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+          break
+        }
+        set net [[$buffer findITerm A] getNet]
+      }
+      return $net
+    }
+  }
+  error "eco: unknown reference $reference"
+}
+
+# Place of a signal's logic: the mean place of the cells, other than buffers, that its copies drive
+# A port's net starts at its pin, which can lie a hundred microns from the logic that reads it.
+proc logic_place {net} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach copy [buffered_copies $net] {
+    foreach term [$copy getITerms] {
+      if {![$term isInputSignal] || [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [centre [$term getInst]] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return [net_place $net]
+  }
+  return [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
+}
+
+# Gather each cell's anchors in the start layout and its neighbours among the new cells
+set existing [dict create]
+foreach connection $connections {
+  lassign $connection name pin reference
+  set kind [lindex [split $reference :] 0]
+  if {$kind in {flop macro port net}} {
+    set net [existing_net $reference]
+    dict set existing $reference $net
+    if {$kind eq "port"} {
+      dict lappend anchors $name [logic_place $net]
+    } else {
+      dict lappend anchors $name [net_place $net]
+    }
+  } elseif {$kind eq "new"} {
+    foreach other [dict get $new_nets [lindex [split $reference :] 1]] {
+      if {[lindex $other 0] ne $name && [dict exists $anchors [lindex $other 0]]} {
+        dict lappend neighbours $name [lindex $other 0]
+      }
+    }
+  }
+}
+
+# A changed register's new cone ends at that register
+foreach name $changed {
+  set register [find_cell $name]
+  foreach connection $connections {
+    lassign $connection cell pin reference
+    if {$cell eq $name && [string match new:* $reference]} {
+      foreach other [dict get $new_nets [lindex [split $reference :] 1]] {
+        if {[dict exists $anchors [lindex $other 0]]} {
+          dict lappend anchors [lindex $other 0] [centre $register]
+        }
+      }
+    }
+  }
+}
+
+# Put each refusal register beside its link register
+# The placer has no regions left, so each link's flop would otherwise follow its loads toward the snapshot.
+set explicit [dict create]
+foreach name $created {
+  if {[regexp {^link_refused\\\[([0-9]+)\\\]} $name -> link]} {
+    set register [find_cell "u_beam$link.main_valid\$_SDFFE_PP0P_"]
+    dict set explicit $name [centre $register]
+  }
+}
+
+# Spread the new cells between their anchors, as springs would
+set place [dict create]
+set core [$block getCoreArea]
+set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+foreach name $created {
+  dict set place $name $middle
+}
+dict for {name spot} $explicit {
+  dict set place $name $spot
+}
+for {set round 0} {$round < 50} {incr round} {
+  foreach name $created {
+    if {[dict exists $explicit $name]} {
+      continue
+    }
+    set points [dict get $anchors $name]
+    foreach other [dict get $neighbours $name] {
+      lappend points [dict get $place $other]
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    dict set place $name [list [expr {int($x / [llength $points])}] [expr {int($y / [llength $points])}]]
+  }
+}
+
+# Nearest copy of a buffered signal to a place, by the nearest pin on each copy
+proc nearest_copy {net spot} {
+  set best ""
+  set best_distance 0
+  foreach copy [buffered_copies $net] {
+    set places [list [net_place $copy]]
+    foreach term [$copy getITerms] {
+      lappend places [centre [$term getInst]]
+    }
+    foreach place $places {
+      lassign $place x y
+      set distance [expr {abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Clock leaves: the clock net of every flop, by the port at its root
+proc clock_root {term} {
+  set net [$term getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+# A new flop takes the leaf of the nearest start flop of its own unit (u_apb, u_snapshot, a link), so that its
+# clock arrives with its neighbours' and the scan and data paths between them keep their hold margin.
+proc unit_of {name} {
+  if {[regexp {^link_refused\\\[([0-9]+)\\\]} $name -> link]} {
+    return u_beam$link
+  }
+  if {[regexp {^(u_[a-z0-9_]+)\.} $name -> unit]} {
+    return $unit
+  }
+  return ""
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || [lsearch -exact $created [$inst getName]] >= 0} {
+    continue
+  }
+  set clock [clock_root [$inst findITerm CLK]]
+  if {$clock ne ""} {
+    set leaf [list [$inst findITerm CLK] [centre $inst]]
+    dict lappend leaves $clock $leaf
+    dict lappend leaves "$clock [unit_of [$inst getName]]" $leaf
+  }
+}
+proc nearest_leaf {clock spot {unit ""}} {
+  global leaves
+  set key $clock
+  if {$unit ne "" && [dict exists $leaves "$clock $unit"]} {
+    set key "$clock $unit"
+  }
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $leaves $key] {
+    lassign $leaf term place
+    set distance [expr {abs([lindex $place 0] - [lindex $spot 0]) + abs([lindex $place 1] - [lindex $spot 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [$term getNet]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Note each changed register's old D net before its new cone takes the pin
+set old_inputs {}
+foreach name $changed {
+  set net [[[find_cell $name] findITerm D] getNet]
+  if {$net eq "NULL"} {
+    error "eco: $name has no D net at the start"
+  }
+  lappend old_inputs [$net getName]
+}
+
+# Connect the new cells
+set tie_count 0
+dict for {name nets} $new_nets {
+  odb::dbNet_create $block $name
+}
+foreach connection $connections {
+  lassign $connection name pin reference
+  set kind [lindex [split $reference :] 0]
+  set what [join [lrange [split $reference :] 1 end] :]
+  set inst [find_cell $name]
+  if {$kind eq "new"} {
+    set net [$block findNet $what]
+  } elseif {$kind eq "clock"} {
+    set net [nearest_leaf $what [dict get $place $name] [unit_of $name]]
+  } elseif {$kind eq "tie"} {
+    set tie [odb::dbInst_create $block [$db findMaster [expr {$what ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]] eco_tie_$tie_count]
+    set net [odb::dbNet_create $block eco_tie_${tie_count}_net]
+    [$tie findITerm [expr {$what ? "H" : "L"}]] connect $net
+    dict set place eco_tie_$tie_count [dict get $place $name]
+    lappend created eco_tie_$tie_count
+    incr tie_count
+  } else {
+    set net [nearest_copy [dict get $existing $reference] [dict get $place $name]]
+  }
+  set term [find_pin $inst $pin]
+  if {[$term getNet] ne "NULL"} {
+    $term disconnect
+  }
+  $term connect $net
+}
+
+# Join the new flops to the scan enable, on the copy nearest to each
+set enable_net [[$block findBTerm scan_en] getNet]
+foreach {name master} $new_flops {
+  [[find_cell $name] findITerm SE] connect [nearest_copy $enable_net [dict get $place $name]]
+}
+
+# Sweep the cells that only fed the replaced cones
+# A changed register's D now comes from its new cone, so every gate that no longer drives a load goes, and then
+# the gates that fed only those.
+proc sweep {net} {
+  global block swept
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      return
+    }
+  }
+  set inst [$driver getInst]
+  if {[regexp {^(SDFH|DFF|ICG|DLL)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+    return
+  }
+  set inputs {}
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      lappend inputs [$term getNet]
+    }
+  }
+  lappend swept [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    sweep $input
+  }
+}
+set swept {}
+foreach net_name $old_inputs {
+  set old [$block findNet $net_name]
+  if {$old ne "NULL"} {
+    sweep $old
+  }
+}
+puts "eco: [llength $swept] cells of the replaced cones swept"
+set swept_file [open $reports/swept.txt w]
+puts $swept_file [join [lsort $swept] \n]
+close $swept_file
+
+# Join the new flops to the scan chains of their clock
+# Each goes in after the nearest start flop of its clock whose successor on the chain has that clock too, so
+# that no lockup latch is needed. A synchronizer's two stages go in together, since a chain may leave a first
+# stage only for its second.
+proc chain_successor {flop} {
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "SI"} {
+      return $term
+    }
+  }
+  return ""
+}
+set links [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $created $name] >= 0 \
+      || [string match *stage1* $name]} {
+    continue
+  }
+  set next [chain_successor $inst]
+  if {$next eq "" || ![string match SDFH* [[[$next getInst] getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_root [$inst findITerm CLK]]
+  if {$clock ne "" && $clock eq [clock_root [[$next getInst] findITerm CLK]]} {
+    dict lappend links $clock [list $inst [centre $inst]]
+  }
+}
+set units {}
+foreach {name master} $new_flops {
+  if {[string match *stage2* $name]} {
+    continue
+  }
+  set unit [list $name]
+  if {[string match *stage1* $name]} {
+    set second [string map {stage1 stage2} $name]
+    if {[lsearch -exact $new_flops $second] < 0} {
+      error "eco: $name has no second stage among the new flops"
+    }
+    lappend unit $second
+  }
+  lappend units $unit
+}
+set chain_report [open $reports/scan_insertions.txt w]
+foreach unit $units {
+  set first [find_cell [lindex $unit 0]]
+  set clock [clock_root [$first findITerm CLK]]
+  set spot [dict get $place [lindex $unit 0]]
+  set leaf_net [[$first findITerm CLK] getNet]
+  set best ""
+  set best_distance 0
+  foreach link [dict get $links $clock] {
+    lassign $link inst at
+    set distance [expr {abs([lindex $at 0] - [lindex $spot 0]) + abs([lindex $at 1] - [lindex $spot 1])}]
+    # A predecessor on another leaf counts as 200 um further away
+    if {[[$inst findITerm CLK] getNet] ne $leaf_net} {
+      set distance [expr {$distance + 200 * $dbu}]
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no chain link on $clock for [lindex $unit 0]"
+  }
+  set next [chain_successor $best]
+  set from [[$best findITerm QN] getNet]
+  $next disconnect
+  foreach name $unit {
+    set flop [find_cell $name]
+    [$flop findITerm SI] connect $from
+    set from [[$flop findITerm QN] getNet]
+  }
+  $next connect $from
+  puts $chain_report "[$best getName] -> [join $unit { -> }] -> [[$next getInst] getName] ($clock)"
+}
+close $chain_report
+puts "eco: [llength $units] scan units joined to the chains of their clocks"
+
+# Add spare cells where the top's logic lies
+# Each group holds flops on the core clock and a few gates of each common kind, every input tied low, so that
+# a later change of this one's size can be made in the metal layers alone.
+set spare_masters {
+  DFFHQNx1_ASAP7_75t_L 6 NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3 INVx1_ASAP7_75t_L 2
+  AOI22x1_ASAP7_75t_L 2 OAI22x1_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1
+}
+set spare_areas {
+  links_north {u_beam4.* u_beam5.* u_beam6.* u_beam7.*}
+  links_south {u_beam0.* u_beam1.* u_beam2.* u_beam3.*}
+  splitter {u_splitter.*}
+  apb {u_apb.*}
+  tap {u_tap.*}
+  snapshot {u_snapshot.* u_mbist.*}
+  channel_west {u_xport0.* u_xport1.* u_xport2.* u_xport3.*}
+  channel_east {u_xport4.* u_xport5.* u_xport6.* u_xport7.*}
+}
+set spares {}
+foreach {area patterns} $spare_areas {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lassign [centre $inst] cx cy
+        set x [expr {$x + $cx}]
+        set y [expr {$y + $cy}]
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "eco: no cell in spare area $area"
+  }
+  set spot [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
+  set index 0
+  foreach {master count} $spare_masters {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set spare [odb::dbInst_create $block [$db findMaster $master] spare_${area}_$index]
+      set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_${area}_${index}_tie]
+      set tie_net [odb::dbNet_create $block spare_${area}_${index}_tie]
+      [$tie findITerm L] connect $tie_net
+      dict set place [$tie getName] $spot
+      lappend created [$tie getName]
+      foreach term [$spare getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        if {[[$term getMTerm] getName] eq "CLK"} {
+          $term connect [nearest_leaf clk $spot [string map {.* {}} [lindex $patterns 0]]]
+        } else {
+          $term connect $tie_net
+        }
+      }
+      dict set place [$spare getName] $spot
+      lappend created [$spare getName]
+      lappend spares [$spare getName]
+      incr index
+    }
+  }
+}
+foreach name $spares {
+  [find_cell $name] setDoNotTouch 1
+}
+puts "eco: [llength $spares] spare cells in [expr {[llength $spare_areas] / 2}] groups"
+
+# Place the new cells at their spots and let the legalizer find each a free site, every start cell locked
+foreach name $created {
+  set inst [find_cell $name]
+  lassign [dict get $place $name] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement
+
+# Repair the new cells alone
+# Every start cell and net is held by dont_touch, so repairs resize and buffer only the new logic, and no start
+# path is slowed by a buffer or a resized driver.
+set held_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [dict exists $pins_before [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco: $held_cells start cells and [llength $held_nets] start nets held for the repairs"
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+repair_timing -setup
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+detailed_placement
+check_placement
+
+# Restore the start cells' own status
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name]} {
+    $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
+  }
+}
+
+# List what changed against the start
+set resized {}
+set moved {}
+set removed {}
+dict for {name facts} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend removed $name
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [lindex $facts 0]} {
+    lappend resized "$name [lindex $facts 0] -> [[$inst getMaster] getName]"
+  }
+  if {[$inst getLocation] ne [lindex $facts 1]} {
+    lappend moved $name
+  }
+}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+    lappend added [$inst getName]
+  }
+}
+foreach {label names} [list added $added removed $removed resized $resized moved $moved] {
+  set out [open $reports/cells_$label.txt w]
+  puts $out [join [lsort $names] \n]
+  close $out
+  puts "eco: [llength $names] cells $label"
+}
+
+# Take up the wires of every net whose pins changed or moved, and route them again
+set pins_after [net_pins]
+set rerouted 0
+dict for {name places} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $places} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route"
+set figures [open $reports/rerouted.txt w]
+puts $figures "nets rerouted: $rerouted"
+close $figures
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations
+puts "eco: the router leaves [detailed_route_num_drvs] violations for the finish stage"
+
+source flow/common/save.tcl

@@ -1,0 +1,38 @@
+# Slack of the paths that the ECO touches
+
+# Report the paths that the change must not slow
+# The beam ready inputs hold the top's worst setup slack, and the APB read data gains a register.
+proc path_slacks {label} {
+  global reports
+  set out [open $reports/slack_$label.tsv w]
+  puts $out "path\tscene\tsetup ps\thold ps"
+  foreach path {beam_ready apb_read apb_error tap_idcode} {
+    switch $path {
+      beam_ready {
+        set through [list -from [get_ports beam*_ready]]
+      }
+      apb_read {
+        set through [list -to [get_pins u_apb.rdata_q*/D]]
+      }
+      apb_error {
+        set through [list -to [get_pins u_apb.error_q*/D]]
+      }
+      tap_idcode {
+        set through [list -to [get_pins u_tap.dr_shift*/D]]
+      }
+    }
+    foreach scene {func_slow func_fast} {
+      set row [list $path $scene]
+      foreach side {max min} {
+        set paths [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack {*}$through]
+        if {[llength $paths] == 0} {
+          error "eco: no $path path at $scene"
+        }
+        lappend row [format %.1f [get_property [lindex $paths 0] slack]]
+      }
+      puts $out [join $row \t]
+      puts "eco: $label $path $scene setup [lindex $row 2] ps, hold [lindex $row 3] ps"
+    }
+  }
+  close $out
+}
