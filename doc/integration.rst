@@ -198,6 +198,33 @@ The SRAMs count with 3.0 mW for each 256x64 macro and 2.0 mW for each 64x64
 macro. Static IR drop at that peak is given in the README's targets table for
 each level, with their sum against the 2.4% budget at peak.
 
+Spare cells
+-----------
+
+Release 1.1 carries spare cells in the top, so that a later change of about
+its own size (a few dozen flip-flops and a few hundred gates) can be made in
+the metal layers alone. There are eight groups of 20 cells, each cell with a
+tie-low cell of its own on every input, placed in free rows where the top's
+logic lies. The flip-flops' clock pins sit on the core clock tree, on the leaf
+of the nearest start flop of their area, and their outputs are open. The
+spares are in no scan chain, because they hold nothing that a test reads.
+
+=============  ==========================================  ==================================
+Group          Where                                       Cells
+=============  ==========================================  ==================================
+links_north    east column, links 4 to 7                   6 DFFHQNx1, 3 NAND2x1, 3 NOR2x1,
+links_south    east column, links 0 to 3                   2 INVx1, 2 AOI22x1, 2 OAI22x1,
+splitter       splitter, west of the lanes                 1 XOR2x1, 1 BUFx2 in each group
+apb            APB register file
+tap            TAP
+snapshot       snapshot and MBIST controller
+channel_west   transport registers of lanes 0 to 3
+channel_east   transport registers of lanes 4 to 7
+=============  ==========================================  ==================================
+
+Each spare's instance name is ``spare_GROUP_N`` and its tie ``spare_GROUP_N_tie``.
+The lanes carry no spare cells.
+
 Views and how to rebuild them
 -----------------------------
 

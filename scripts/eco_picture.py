@@ -46,7 +46,7 @@ found = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d
 if found:
     die = [float(value) / units for value in found.groups()]
 section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
-for found in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", section):
+for found in re.finditer(r"-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", section):
     name, master, x, y = found.groups()
     if master.startswith(("FILLER", "TAPCELL")) or master not in sizes:
         continue

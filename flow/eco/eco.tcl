@@ -293,9 +293,33 @@ foreach name $changed {
   }
 }
 
+# Read each beam ready input through a buffer of its own at its pin
+# The start's input buffers run from the pin to the logic, and any new load on them slows that path: a beam
+# ready input's copies are weak delay cells on the top's worst setup paths, where one gate's pin and a short wire
+# took 4 ps. A buffer on the port's own net loads only the outside driver. The APB inputs have microseconds
+# of slack and are read where their logic is.
+set explicit [dict create]
+set taps [dict create]
+foreach connection $connections {
+  lassign $connection name pin reference
+  if {![string match port:beam*_ready $reference] || [dict exists $taps $reference]} {
+    continue
+  }
+  set port [$block findBTerm [string range $reference 5 end]]
+  set tap [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco_tap_[dict size $taps]]
+  set tap_net [odb::dbNet_create $block eco_tap_[dict size $taps]_net]
+  [$tap findITerm A] connect [$port getNet]
+  [$tap findITerm Y] connect $tap_net
+  lappend created [$tap getName]
+  dict set anchors [$tap getName] {}
+  dict set neighbours [$tap getName] {}
+  dict set explicit [$tap getName] [net_place [$port getNet]]
+  dict set taps $reference $tap_net
+}
+puts "eco: [dict size $taps] beam ready inputs read through buffers of their own"
+
 # Put each refusal register beside its link register
 # The placer has no regions left, so each link's flop would otherwise follow its loads toward the snapshot.
-set explicit [dict create]
 foreach name $created {
   if {[regexp {^link_refused\\\[([0-9]+)\\\]} $name -> link]} {
     set register [find_cell "u_beam$link.main_valid\$_SDFFE_PP0P_"]
@@ -387,42 +411,33 @@ proc clock_root {term} {
   }
   return ""
 }
-# A new flop takes the leaf of the nearest start flop of its own unit (u_apb, u_snapshot, a link), so that its
-# clock arrives with its neighbours' and the scan and data paths between them keep their hold margin.
-proc unit_of {name} {
-  if {[regexp {^link_refused\\\[([0-9]+)\\\]} $name -> link]} {
-    return u_beam$link
-  }
-  if {[regexp {^(u_[a-z0-9_]+)\.} $name -> unit]} {
-    return $unit
-  }
-  return ""
-}
 set leaves [dict create]
+set leaf_seen [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || [lsearch -exact $created [$inst getName]] >= 0} {
     continue
   }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaf_seen [$net getName]] || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  dict set leaf_seen [$net getName] 1
   set clock [clock_root [$inst findITerm CLK]]
   if {$clock ne ""} {
-    set leaf [list [$inst findITerm CLK] [centre $inst]]
-    dict lappend leaves $clock $leaf
-    dict lappend leaves "$clock [unit_of [$inst getName]]" $leaf
+    dict lappend leaves $clock [list $net [centre [[$net getFirstOutput] getInst]]]
   }
 }
-proc nearest_leaf {clock spot {unit ""}} {
+
+# A new flop takes the leaf whose buffer is nearest, so that its clock wire stays as short as its neighbours'
+proc nearest_leaf {clock spot} {
   global leaves
-  set key $clock
-  if {$unit ne "" && [dict exists $leaves "$clock $unit"]} {
-    set key "$clock $unit"
-  }
   set best ""
   set best_distance 0
-  foreach leaf [dict get $leaves $key] {
-    lassign $leaf term place
+  foreach leaf [dict get $leaves $clock] {
+    lassign $leaf net place
     set distance [expr {abs([lindex $place 0] - [lindex $spot 0]) + abs([lindex $place 1] - [lindex $spot 1])}]
     if {$best eq "" || $distance < $best_distance} {
-      set best [$term getNet]
+      set best $net
       set best_distance $distance
     }
   }
@@ -452,7 +467,7 @@ foreach connection $connections {
   if {$kind eq "new"} {
     set net [$block findNet $what]
   } elseif {$kind eq "clock"} {
-    set net [nearest_leaf $what [dict get $place $name] [unit_of $name]]
+    set net [nearest_leaf $what [dict get $place $name]]
   } elseif {$kind eq "tie"} {
     set tie [odb::dbInst_create $block [$db findMaster [expr {$what ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]] eco_tie_$tie_count]
     set net [odb::dbNet_create $block eco_tie_${tie_count}_net]
@@ -460,6 +475,8 @@ foreach connection $connections {
     dict set place eco_tie_$tie_count [dict get $place $name]
     lappend created eco_tie_$tie_count
     incr tie_count
+  } elseif {[dict exists $taps $reference]} {
+    set net [dict get $taps $reference]
   } else {
     set net [nearest_copy [dict get $existing $reference] [dict get $place $name]]
   }
@@ -605,7 +622,8 @@ puts "eco: [llength $units] scan units joined to the chains of their clocks"
 
 # Add spare cells where the top's logic lies
 # Each group holds flops on the core clock and a few gates of each common kind, every input tied low, so that
-# a later change of this one's size can be made in the metal layers alone.
+# a later change of this one's size can be made in the metal layers alone. Five spares share a tie cell:
+# twenty were more pins than the repair lets one tie drive.
 set spare_masters {
   DFFHQNx1_ASAP7_75t_L 6 NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3 INVx1_ASAP7_75t_L 2
   AOI22x1_ASAP7_75t_L 2 OAI22x1_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1
@@ -645,17 +663,19 @@ foreach {area patterns} $spare_areas {
   foreach {master count} $spare_masters {
     for {set copy 0} {$copy < $count} {incr copy} {
       set spare [odb::dbInst_create $block [$db findMaster $master] spare_${area}_$index]
-      set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_${area}_${index}_tie]
-      set tie_net [odb::dbNet_create $block spare_${area}_${index}_tie]
-      [$tie findITerm L] connect $tie_net
-      dict set place [$tie getName] $spot
-      lappend created [$tie getName]
+      if {$index % 5 == 0} {
+        set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_${area}_tie_[expr {$index / 5}]]
+        set tie_net [odb::dbNet_create $block spare_${area}_tie_[expr {$index / 5}]_net]
+        [$tie findITerm L] connect $tie_net
+        dict set place [$tie getName] $spot
+        lappend created [$tie getName]
+      }
       foreach term [$spare getITerms] {
         if {![$term isInputSignal]} {
           continue
         }
         if {[[$term getMTerm] getName] eq "CLK"} {
-          $term connect [nearest_leaf clk $spot [string map {.* {}} [lindex $patterns 0]]]
+          $term connect [nearest_leaf clk $spot]
         } else {
           $term connect $tie_net
         }
@@ -685,8 +705,8 @@ detailed_placement
 check_placement
 
 # Repair the new cells alone
-# Every start cell and net is held by dont_touch, so repairs resize and buffer only the new logic, and no start
-# path is slowed by a buffer or a resized driver.
+# Every start cell, and every start net whose pins the edits left as they were, is held by dont_touch, so
+# repairs resize and buffer only the new logic and the branches that reach it.
 set held_cells 0
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
@@ -694,9 +714,18 @@ foreach inst [$block getInsts] {
     incr held_cells
   }
 }
+proc net_pins_of {net} {
+  set places {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend places "[$inst getName]/[[$term getMTerm] getName]@[join [$inst getLocation] ,]"
+  }
+  return [dict create [$net getName] [lsort $places]]
+}
 set held_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [dict exists $pins_before [$net getName]]} {
+  if {[$net getSigType] eq "SIGNAL" && [dict exists $pins_before [$net getName]] && \
+      [dict get $pins_before [$net getName]] eq [lindex [dict values [net_pins_of $net]] 0]} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
