@@ -134,7 +134,11 @@ and bits 7:0 then hold that frame's record until the next frame completes.
 
 Bits 15:8 are live. The core registers each link's refusal on the edge after
 it and brings that level into ``pclk`` through a two-flop synchronizer, so bit
-``8+K`` follows a refusal within one ``clk`` cycle and three ``pclk`` edges. A
+``8+K`` follows a refusal within one ``clk`` cycle and three ``pclk`` edges.
+The synchronizers are held in reset with the APB domain, and ``apb_ready``
+rises two ``pclk`` edges after ``presetn``, so after an APB reset the live
+bits are valid in a read whose setup phase ends on the third edge after
+``apb_ready`` rises, or later. A
 stall that keeps a frame from completing stops the snapshots, so it never
 reaches bits 7:0. It is seen in bits 15:8 for as long as it lasts, and before
 a core reset by which the writer may recover clears it.
@@ -162,11 +166,12 @@ Core reset in mid-frame with a refusal recorded        The window and the record
                                                        handshake after release, which ends about
                                                        40 core cycles after it
 APB reset in mid-frame with a refusal recorded         LINKS reads 0 after release. Bits 15:8
-                                                       are live again from the third ``pclk`` edge
-                                                       after it. Bits 7:0 stay 0 until the frame
-                                                       completes, and its handshake then brings
-                                                       the frame's record, with the refusals
-                                                       before the reset
+                                                       are live again in a read whose setup phase
+                                                       ends on the third ``pclk`` edge after
+                                                       ``apb_ready`` rises, or later. Bits 7:0
+                                                       stay 0 until the frame completes, and its
+                                                       handshake then brings the frame's record,
+                                                       with the refusals before the reset
 =====================================================  ===========================================
 
 TAP

@@ -752,20 +752,24 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
 4. The layout script removes the fillers, locks every start cell, creates the
    cones' gates and the new flops as scan flops, connects each leaf to the
    nearest buffered copy of its signal, and sweeps the old gates that fed
-   only the changed registers. Each new cell starts at the mean place of the
-   cells that it connects, and each ``link_refused`` flop beside its link's
-   ``main_valid`` register.
-5. Each new flop joins a scan chain of its clock after the nearest start flop
-   whose successor has the same clock, a synchronizer's two stages together.
-   Each clock pin goes to the leaf net of the nearest start flop on the same
-   clock.
+   only the changed registers. Each beam ready input gets a buffer of its
+   own on the port net at its pin, so that the start's input buffers, which
+   carry the top's worst setup paths, get no new load. Each new cell starts
+   at the mean place of the cells that it connects, and each
+   ``link_refused`` flop beside its link's ``main_valid`` register.
+5. Each new flop takes the clock leaf whose buffer is nearest, and joins a
+   scan chain of its clock after a start flop on the same leaf whose
+   successor has the same clock, a synchronizer's two stages together.
 6. Spare cells go into eight groups where the top's logic lies (see the
    integration notes).
 7. The legalizer places the new cells. Repairs then run with every start cell
-   and net held by dont_touch, so they size and buffer only the new logic.
+   and every unchanged start net held by dont_touch, so they size and buffer
+   only the new logic.
 8. The wires of every net whose pins changed are removed, and the router
-   routes them again. Fillers and supply connections follow, and the GDS is
-   merged as for 1.0.
+   routes them again. In the finish stage every net within a few microns of
+   a router violation is routed afresh, hold is repaired on the extracted
+   wires with every start cell held, and fillers and supply connections
+   follow. The GDS is merged as for 1.0.
 
 Its sign-off configuration ``signoff/pss_top_eco.toml`` has the same limits
 as the top, a ``[frozen]`` table that keeps the 1.0 pins, outline, placement

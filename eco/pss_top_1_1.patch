@@ -338,19 +338,18 @@
    assign beam1_valid = beam_valid[1] && core_rst_n;
 --- a/tb/pss_tb.sv
 +++ b/tb/pss_tb.sv
-@@ -9,6 +9,11 @@
+@@ -9,6 +9,10 @@
    localparam int WATCHDOG_CYCLES = 600_000;
    localparam int FRAME_TIMEOUT = 40_000;
    localparam int MBIST_CYCLES = 8_715;
-+  localparam int LINK_LATENCY = 12;
-+  localparam int LIVE_EDGES = 6;
++  localparam int LIVE_SETUP_EDGE = 3;
 +  localparam int HANDSHAKE_PAIRS = 14;
 +  localparam int LIVE_READS = 14;
 +  localparam int LIVE_STALL = 90;
  
    // Clocks and resets
    logic    clk;
-@@ -64,6 +69,7 @@
+@@ -64,6 +68,7 @@
    string test_name;
    int    seed;
    int    mbist_cycles;
@@ -358,7 +357,7 @@
  
    pss_top dut (
      .clk         (clk),
-@@ -313,7 +319,7 @@
+@@ -313,7 +318,7 @@
        u_apb.access(0, register_address, '0, data, error);
        if (error !== expected_error)
          fail($sformatf("read of 0x%03h: apb_slverr %b, expected %b", register_address, error, expected_error));
@@ -367,22 +366,29 @@
          fail($sformatf("read of 0x%03h: 0x%08h, expected 0x%08h", register_address, data, expected));
        register_data = data;
      end
-@@ -350,6 +356,189 @@
+@@ -350,6 +355,193 @@
        fail($sformatf("STATUS 0x%08h in frame %0d, expected 0x%08h", data, u_score.frame_number, expected));
    endtask
  
 +  // Link refusals
 +
 +  // Give the live bit that a LINKS read must show for a link, or -1 where the link changed too recently. The
-+  // bit follows the link within one clk cycle and three pclk edges, and from the third edge after an APB
-+  // reset.
++  // bit follows the link within one clk cycle and three pclk edges. After an APB reset LINKS reads 0 until a
++  // read whose setup phase ends on the third edge after apb_ready rose.
 +  function automatic int live_expected(int link, longint read_cycle, int read_edge);
 +    int refused = u_score.refused_between(link, read_cycle - live_window, read_cycle);
++    if (read_edge - 1 < u_apb.ready_edge + LIVE_SETUP_EDGE)
++      return 0;
 +    if (refused == 0)
 +      return 0;
-+    if (refused == 2 && read_edge >= LIVE_EDGES)
++    if (refused == 2)
 +      return 1;
 +    return -1;
++  endfunction
++
++  // Tell whether a read that ends on an edge after the APB reset shows the live bits
++  function automatic bit live_again(int read_edge);
++    return read_edge - 1 >= u_apb.ready_edge + LIVE_SETUP_EDGE;
 +  endfunction
 +
 +  // Check a LINKS word against the STATUS reads on either side of it. Bits 7:0 hold the record of the
@@ -449,8 +455,7 @@
 +
 +  // Read STATUS and LINKS in turn with no idle cycle, check every LINKS word against its neighbours and
 +  // count the changes of STATUS
-+  task automatic watch_links(input int pairs, input string when, output int changes,
-+                             output longint change_cycle);
++  task automatic watch_links(input int pairs, input string when, output int changes);
 +    logic [11:0] addresses [$];
 +    logic [31:0] data [$];
 +    longint cycles [$];
@@ -466,7 +471,6 @@
 +    u_apb.read_burst(addresses, data, cycles, edges);
 +
 +    changes = 0;
-+    change_cycle = -1;
 +    last = int'(data[0][31:16]);
 +    for (int index = 1; index < addresses.size(); index += 2) begin
 +      check_links_word(data[index], int'(data[index - 1][31:16]), int'(data[index + 1][31:16]), cycles[index],
@@ -474,7 +478,6 @@
 +      count = int'(data[index + 1][31:16]);
 +      if (count != last) begin
 +        changes++;
-+        change_cycle = cycles[index + 1];
 +        $display("[%0d] STATUS went from %0d to %0d frames, LINKS 0x%04h before it and 0x%04h after", cycles[index + 1],
 +                 last, count, data[index][15:0], (index + 2 < addresses.size()) ? data[index + 2][15:0] : 16'hxxxx);
 +        if (count != last + 1)
@@ -557,7 +560,7 @@
    // Write every stripe setting
    task automatic configure(input stripe_config_t settings);
      write_register(REG_FRAME, 32'(settings.frame_rows));
-@@ -428,8 +617,8 @@
+@@ -428,8 +620,8 @@
    task automatic check_idcode(input int pause_after = 0);
      logic [63:0] bits;
      u_tap.shift_dr('0, 32, bits, pause_after);
@@ -568,7 +571,7 @@
    endtask
  
    // Check that an instruction selects the one-bit bypass register
-@@ -566,6 +755,7 @@
+@@ -566,6 +758,7 @@
      $display("FIGURE latency_cycles %0d", u_score.max_latency);
      if (u_score.row_intervals == 0)
        fail("no row interval was measured");
@@ -576,7 +579,7 @@
    endtask
  
    // Pitch, overlap and offsets across frames
-@@ -633,6 +823,7 @@
+@@ -633,6 +826,7 @@
      wait_cycles(3_000);
      u_beam.all_high();
      expect_recovery();
@@ -584,7 +587,7 @@
  
      // Stall a lane's own link during its replay
      lane = $urandom_range(0, LANES - 1);
-@@ -655,7 +846,9 @@
+@@ -655,7 +849,9 @@
      wait_cycles(4_000);
      u_beam.all_high();
      expect_recovery();
@@ -594,7 +597,7 @@
    endtask
  
    // Hold one ready low for some cycles, starting with a beat waiting on it
-@@ -675,8 +868,11 @@
+@@ -675,8 +871,11 @@
    task automatic test_resets();
      stripe_config_t settings;
      stripe_config_t changed;
@@ -606,7 +609,7 @@
  
      for (int index = 0; index < LANES; index++)
        offsets[index] = $urandom_range(0, 24);
-@@ -684,13 +880,27 @@
+@@ -684,13 +883,27 @@
      u_tap.reset_by_tms();
      start_stream(settings);
  
@@ -637,7 +640,7 @@
      expect_mbist(0, 0, MBIST_IDLE, '0, response);
      wait_frame_beats(64);
      check_status_in_frame();
-@@ -713,40 +923,95 @@
+@@ -713,40 +926,104 @@
      write_register(REG_LANE0 + 12, pss_ref_registers::lane_word(changed, 3));
      core_reset(8);
      wait_frame_start(1, 4_000);
@@ -648,15 +651,16 @@
 +    check_links("after the first frame since a core reset", 8'h10);
  
 -    // APB reset alone in mid-frame
-+    // APB reset alone in mid-frame, after one refusal and during a stall of another link
++    // APB reset alone in mid-frame, after one refusal and during a stall of two other links
      wait_frame_beats(300);
 +    stall_links(8'h80);
 +    wait_cycles(20);
-+    while (beam_valid[1] !== 1'b1)
++    while ((beam_valid & 8'h12) != 8'h12)
 +      tick();
 +    u_beam.set(1, u_beam.READY_LOW);
++    u_beam.set(4, u_beam.READY_LOW);
 +    wait_cycles(live_window + 4);
-+    check_links("before an APB reset", 8'h10, 8'h02);
++    check_links("before an APB reset", 8'h10, 8'h12);
      @(posedge pclk);
      #(pclk_period * 0.2);
      presetn = 0;
@@ -669,26 +673,32 @@
      #(pclk_period * 0.1);
      presetn = 1;
 +
-+    // Read LINKS first after the release, then the other registers
-+    read_register(LINKS_ADDRESS, data);
-+    $display("[%0d] LINKS 0x%04h on pclk edge %0d after the APB reset", u_apb.response_cycle, data[15:0],
-+             u_apb.response_edge);
-+    check_links_word(data, 0, 0, u_apb.response_cycle, u_apb.response_edge,
-+                     $sformatf("on pclk edge %0d after an APB reset", u_apb.response_edge));
-+    if (data[7:0] !== 8'h00)
-+      fail($sformatf("LINKS bits 7:0 0x%02h after an APB reset, expected 0", data[7:0]));
++    // Read LINKS twice, first while it must read 0, then once the live bits are valid again
++    for (int index = 0; index < 2; index++) begin
++      read_register(LINKS_ADDRESS, data);
++      $display("[%0d] LINKS 0x%04h in a read ending on pclk edge %0d after the APB reset, apb_ready rose on edge %0d",
++               u_apb.response_cycle, data[15:0], u_apb.response_edge, u_apb.ready_edge);
++      check_links_word(data, 0, 0, u_apb.response_cycle, u_apb.response_edge,
++                       $sformatf("in a read ending on pclk edge %0d after an APB reset", u_apb.response_edge));
++      if (data !== (live_again(u_apb.response_edge) ? 32'h0000_1200 : 32'h0))
++        fail($sformatf("LINKS 0x%08h in a read ending on pclk edge %0d after an APB reset, expected 0x%08h", data,
++                       u_apb.response_edge, live_again(u_apb.response_edge) ? 32'h0000_1200 : 32'h0));
++      if (live_again(u_apb.response_edge) != (index == 1))
++        fail($sformatf("testbench: LINKS read %0d after the APB reset ended on pclk edge %0d", index,
++                       u_apb.response_edge));
++    end
      write_register(REG_LANE0 + 20, 32'h0305_0123);
      check_registers();
 +    read_register(REG_STATUS, data);
 +    if (data !== 32'h0)
 +      fail($sformatf("STATUS 0x%08h after an APB reset in a stalled frame, expected its reset value 0", data));
-+    check_links("after an APB reset", 8'h00, 8'h02);
++    check_links("after an APB reset", 8'h00, 8'h12);
 +    u_beam.all_high();
      wait_drained();
      wait_cycles(2_000);
      if (u_score.frame_active)
        fail("a frame started after the APB reset");
-+    check_links("after the frame that an APB reset met", 8'h82, 8'h00);
++    check_links("after the frame that an APB reset met", 8'h92, 8'h00);
  
 -    // TAP reset alone in mid-traffic
 +    // TAP reset alone in mid-traffic, with one link stalled across it
@@ -706,36 +716,38 @@
 +    u_beam.set(3, u_beam.READY_LOW);
      tap_reset();
      check_idcode();
-+    check_links("after a TAP reset", 8'h82, 8'h08);
++    check_links("after a TAP reset", 8'h92, 8'h08);
 +    u_beam.all_high();
      stop_stream();
 +    check_links("after the frame that a TAP reset met", 8'h09, 8'h00);
 +
-+    // APB reset at the start of a frame, while its handshake ends: the frame runs to its end on its snapshot
++    // APB resets at the start of a frame, while its handshake ends: the frame runs to its end on its snapshot
 +    short = make_config(4, 3, 2, offsets);
-+    start_stream(short);
-+    number = u_score.frame_number;
-+    wait_frame_start(number + 1);
-+    wait_cycles(4);
-+    presetn = 0;
-+    u_score.holding = pss_ref_registers::reset_values();
-+    u_score.refusals.apb_reset(u_score.frames_done);
-+    $display("[%0d] APB reset %0d cycles after frame %0d started", cycle, cycle - u_score.frame_start_cycle[$],
-+             number + 1);
-+    wait_cycles(100);
-+    @(posedge pclk);
-+    #(pclk_period * 0.1);
-+    presetn = 1;
-+    check_registers();
-+    wait_drained();
-+    wait_cycles(1_000);
-+    if (u_score.frame_number != number + 1 || u_score.frames_done != number + 1)
-+      fail($sformatf("frame %0d did not run alone to its end after an APB reset at its start", number + 1));
-+    check_links("after the frame that began with an APB reset", 8'h00, 8'h00);
++    for (int delay = 2; delay < 30; delay += 9) begin
++      start_stream(short);
++      number = u_score.frame_number;
++      wait_frame_start(number + 1);
++      wait_cycles(delay);
++      presetn = 0;
++      u_score.holding = pss_ref_registers::reset_values();
++      u_score.refusals.apb_reset(u_score.frames_done);
++      $display("[%0d] APB reset %0d cycles after frame %0d started", cycle, cycle - u_score.frame_start_cycle[$],
++               number + 1);
++      wait_cycles(100);
++      @(posedge pclk);
++      #(pclk_period * 0.1);
++      presetn = 1;
++      check_registers();
++      wait_drained();
++      wait_cycles(300);
++      if (u_score.frame_number != number + 1 || u_score.frames_done != number + 1)
++        fail($sformatf("frame %0d did not run alone to its end after an APB reset at its start", number + 1));
++      check_links("after the frame that began with an APB reset", 8'h00, 8'h00);
++    end
    endtask
  
    // Register access rules and when settings take effect
-@@ -761,17 +1026,18 @@
+@@ -761,17 +1038,18 @@
      int offsets [LANES];
  
      // Read every register at its reset value
@@ -757,7 +769,7 @@
      foreach (unused[index])
        read_register(unused[index], data);
  
-@@ -1165,7 +1431,6 @@
+@@ -1165,7 +1443,6 @@
    // Lowest failing bit and stopped runs
  
    localparam int BIT_ROUNDS = 4;
@@ -765,7 +777,7 @@
    localparam int FIRST_FAIL_CYCLES = 600;
    localparam int STOP_STEPS = 6;
    localparam int STOP_FIRST = 271;
-@@ -1215,7 +1480,7 @@
+@@ -1215,7 +1492,7 @@
                       response.record, expected, response.state));
    endtask
  
@@ -774,7 +786,7 @@
    task automatic test_mbist_bits();
      logic [RECORD_BITS-1:0] expected [LANES][LANE_MACROS];
      mbist_response_t response;
-@@ -1224,10 +1489,10 @@
+@@ -1224,10 +1501,10 @@
  
      if (!$value$plusargs("round=%d", first))
        first = 0;
@@ -787,7 +799,7 @@
        pss_fault_pkg::clear_faults();
        fault_lowest_bits(round, expected);
        $display("[%0d] MBIST round %0d of lowest failing bits", cycle, round);
-@@ -1383,6 +1648,183 @@
+@@ -1383,6 +1660,184 @@
                       MBIST_CYCLES));
    endtask
  
@@ -815,7 +827,7 @@
 +    longint limit = cycle + FRAME_TIMEOUT;
 +    while (u_score.frame_number < frame && cycle < limit)
 +      tick();
-+    arrival = u_score.frame_start_cycle[$] + LINK_LATENCY;
++    arrival = u_score.frame_start_cycle[$] + u_score.LATENCY;
 +    while (cycle < arrival - 1)
 +      tick();
 +    u_beam.set(link, u_beam.READY_LOW);
@@ -855,7 +867,6 @@
 +    int fourth;
 +    int number;
 +    int changes;
-+    longint change_cycle;
 +    logic [LANES-1:0] pair;
 +    logic [LANES-1:0] record;
 +
@@ -906,7 +917,7 @@
 +        first = link;
 +    second = (first + $urandom_range(1, LANES - 1)) % LANES;
 +    fork
-+      watch_links(HANDSHAKE_PAIRS, "across the handshake after a refused last beat", changes, change_cycle);
++      watch_links(HANDSHAKE_PAIRS, "across the handshake after a refused last beat", changes);
 +      begin
 +        refuse_last_beat(first, number);
 +        refuse_first_beat(second, number + 1);
@@ -923,7 +934,7 @@
 +    number = u_score.frame_number;
 +    wait_frame_end();
 +    fork
-+      watch_links(HANDSHAKE_PAIRS, "across a handshake with a link held low", changes, change_cycle);
++      watch_links(HANDSHAKE_PAIRS, "across a handshake with a link held low", changes);
 +      refuse_across_handshake(third, number + 1);
 +    join
 +    if (changes != 1)
@@ -935,6 +946,8 @@
 +    fourth = $urandom_range(0, LANES - 1);
 +    number = u_score.frame_number;
 +    wait_frame_beats(settings.frame_rows * ROW_BEATS - 4);
++    while (beam_valid[fourth] !== 1'b1)
++      tick();
 +    u_beam.set(fourth, u_beam.READY_LOW);
 +    $display("[%0d] beam%0d stalls over the end of frame %0d", cycle, fourth, number);
 +    wait_cycles(live_window + 4);
@@ -971,7 +984,7 @@
    // Pause decisions that race the rasterizer, and a stall at a frame end
    task automatic test_pause_race();
      stripe_config_t settings;
-@@ -1471,6 +1913,7 @@
+@@ -1471,6 +1926,7 @@
      if (!$value$plusargs("tck_ns=%f", tck_period))
        tck_period = (test_name.substr(0, 4) == "mbist") ? 5.0 : 40.0;
      void'($urandom(seed));
@@ -979,7 +992,7 @@
      $display("test %s, seed %0d, clk %.5f ns, pclk %.1f ns, tck %.1f ns", test_name, seed, clk_period,
               pclk_period, tck_period);
  
-@@ -1502,6 +1945,7 @@
+@@ -1502,6 +1958,7 @@
        "mbist_bits":   test_mbist_bits();
        "mbist_stop":   test_mbist_stop();
        "pause_race":   test_pause_race();
@@ -989,15 +1002,16 @@
      endcase
 --- a/tb/pss_tb_apb.sv
 +++ b/tb/pss_tb_apb.sv
-@@ -20,6 +20,7 @@
+@@ -20,6 +20,8 @@
    localparam int ACCESS_TIMEOUT = 64;
  
    int          released_edges;
 +  int          edges_out_of_reset;
++  int          ready_edge;
    bit          checking;
  
    // One request at a time from the tests
-@@ -32,6 +33,15 @@
+@@ -32,6 +34,15 @@
    int          served;
    logic [31:0] response_data;
    bit          response_error;
@@ -1013,27 +1027,34 @@
  
    initial begin
      apb_sel = 0;
-@@ -43,6 +53,8 @@
+@@ -43,6 +54,9 @@
      checking = 0;
      requested = 0;
      served = 0;
 +    request_burst = 0;
 +    edges_out_of_reset = 0;
++    ready_edge = 0;
    end
  
    // Check that apb_ready is low in reset and high out of it
-@@ -58,6 +70,10 @@
+@@ -58,6 +72,16 @@
      end
    end
  
-+  // Count the pclk edges since the APB reset ended, for the transfer that samples on the next one
-+  always @(posedge pclk)
++  // Count the pclk edges since the APB reset ended, for the transfer that samples on the next one, and note
++  // the edge on which apb_ready rose. A ready seen high on an edge rose on the one before.
++  always @(posedge pclk) begin
 +    edges_out_of_reset <= presetn ? edges_out_of_reset + 1 : 0;
++    if (!presetn)
++      ready_edge <= 0;
++    else if (ready_edge == 0 && apb_ready === 1'b1)
++      ready_edge <= edges_out_of_reset;
++  end
 +
    always @(negedge presetn) begin
      #0.01;
      if (checking && apb_ready !== 1'b0)
-@@ -69,6 +85,7 @@
+@@ -69,6 +93,7 @@
                          output logic [31:0] read_data, output bit error);
      request_write = write;
      request_refused = 0;
@@ -1041,7 +1062,7 @@
      request_address = address;
      request_data = data;
      requested++;
-@@ -81,6 +98,7 @@
+@@ -81,6 +106,7 @@
    task automatic refused_access(input logic [11:0] address, input logic [31:0] data, input int edges);
      request_write = 1;
      request_refused = 1;
@@ -1049,7 +1070,7 @@
      request_address = address;
      request_data = data;
      request_edges = edges;
-@@ -88,39 +106,79 @@
+@@ -88,39 +114,79 @@
      wait (served == requested);
    endtask
  

@@ -6,15 +6,17 @@ ECO_PATCH := eco/pss_top_1_1.patch
 ECO_DESIGN := $(ECO)/design.json
 
 # Copy the frozen sources and apply the patch
-# The copy is rebuilt whenever the patch or a frozen source changes, so that it never mixes two releases.
+# The copy is rebuilt whenever the patch or a frozen source changes, so that it never mixes two releases, and
+# it replaces the old copy only once the patch has applied.
 .PHONY: eco-patch
 eco-patch: $(ECO)/patch.stamp
 $(ECO)/patch.stamp: FORCE
 	@mkdir -p $(ECO)
 	@$(STAMP) $@ --inputs $(ECO_PATCH) scripts/eco_design.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv model/*.sv)) \
 	  --outputs $(ECO_DESIGN) \
-	  -- 'rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb model design.json $(ECO_SOURCE)/ && \
-	     patch -s -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH) && \
+	  -- 'rm -rf $(ECO_SOURCE).new && mkdir -p $(ECO_SOURCE).new && cp -r rtl tb model design.json $(ECO_SOURCE).new/ && \
+	     patch -s -p1 -d $(ECO_SOURCE).new --no-backup-if-mismatch < $(ECO_PATCH) && \
+	     rm -rf $(ECO_SOURCE) && mv $(ECO_SOURCE).new $(ECO_SOURCE) && \
 	     $(PYTHON) scripts/eco_design.py --copy $(ECO_SOURCE) --out $(ECO_DESIGN)'
 
 # Synthesize the patched top against the same lane view as the frozen top
