@@ -1440,6 +1440,112 @@ module pss_tb;
     stop_stream();
   endtask
 
+  // Overlap of seven rows, which the other tests leave out, at whole boundaries of lane 0 and at boundaries
+  // that the frame end cuts short
+  task automatic test_overlap_seven();
+    start_stream(make_config(22, 9, 7, '{2, 0, 5, 9, 1, 3, 7, 4}));
+    next_config(make_config(17, 9, 7, '{4, 6, 1, 8, 2, 0, 3, 5}));
+    wait_frame_start(u_score.frame_number + 1);
+    stop_stream();
+  endtask
+
+  // Lowest failing bit at every node of the bit search
+
+  localparam int SEARCH_ROUNDS = 8;
+
+  // Give every macro of lane 0 a single stuck cell, so that its first failing read fails in one bit. Round r
+  // puts that bit at position x of bits 8r to 8r+7, where x moves with the round and the macro, and the
+  // other half of the rounds puts it at 7-x. Over both halves every node of each macro's search, down to the
+  // groups of eight bits, then returns both values of each of its index bits.
+  function automatic void fault_search_bits(input int half, input int round,
+                                            output logic [RECORD_BITS-1:0] expected [LANES][LANE_MACROS]);
+    int position;
+    int address;
+    bit value;
+    for (int macro = 0; macro < LANE_MACROS; macro++) begin
+      position = (3 * macro + round + 7) % 8;
+      if (half == 1)
+        position = 7 - position;
+      address = (5 * round + 3 * macro + 11 * half) % 32;
+      value = (round + macro + half) % 2 == 1;
+      inject(0, macro, {pss_ref_mbist::stuck(address, 8 * round + position, value)}, expected);
+    end
+  endfunction
+
+  // Read lane 0's records after the first failing reads, then stop the run from the TAP for the next round
+  task automatic test_mbist_search(input int half);
+    logic [RECORD_BITS-1:0] expected [LANES][LANE_MACROS];
+    longint start_command;
+
+    u_tap.reset_by_tms();
+    for (int round = 0; round < SEARCH_ROUNDS; round++) begin
+      pss_fault_pkg::clear_faults();
+      fault_search_bits(half, round, expected);
+      $display("[%0d] MBIST search round %0d of half %0d, failing bits %0d to %0d", cycle, round, half, 8 * round,
+               8 * round + 7);
+      u_tap.mbist_command(1, select_of(0, 0));
+      start_command = u_tap.command_cycle;
+      while (cycle < start_command + FIRST_FAIL_CYCLES)
+        tick();
+      for (int macro = 0; macro < LANE_MACROS; macro++)
+        expect_record(0, macro, expected[0][macro]);
+      tap_reset();
+    end
+    pss_fault_pkg::clear_faults();
+  endtask
+
+  // Core reset at the end of a March
+
+  // A March ends with a flag that passes four registers on its way to the checkers. A reset pulse this many
+  // cycles after a run starts, as the answer's cycle field counts them, falls while the flag of the 64-word
+  // or of the 256-word macros is in the first of them, so it still meets the flag a cycle earlier or later.
+  localparam int LEARN_STOP = 300;
+  localparam int RF_MARCH_END = 2182;
+  localparam int SP_MARCH_END = 8710;
+
+  // Pulse rst_n between two clock edges, so that the core synchronizer holds the core in reset for two edges
+  task automatic core_reset_pulse(input longint at);
+    while (cycle < at)
+      tick();
+    rst_n = 0;
+    $display("[%0d] core reset for two edges", cycle);
+    #(clk_period * 0.5);
+    rst_n = 1;
+  endtask
+
+  // Reset the core as the March of each macro size ends, and check that the records read cleared. The
+  // start crosses from TCK, so a stopped run first shows how many cycles after its command a run starts.
+  task automatic test_mbist_end_reset();
+    mbist_response_t response;
+    int ends [2];
+    int checked [4];
+    longint command;
+    longint stop;
+    int start_delay;
+
+    ends = '{RF_MARCH_END, SP_MARCH_END};
+    checked = '{0, BOUNDARY_MACROS - 1, BOUNDARY_MACROS, BOUNDARY_MACROS + 1};
+    u_tap.reset_by_tms();
+    foreach (ends[index]) begin
+      // Learn the start delay
+      u_tap.mbist_command(1, select_of(0, 0));
+      command = u_tap.command_cycle;
+      stop = (cycle > command + LEARN_STOP) ? cycle : command + LEARN_STOP;
+      tap_reset_at(stop);
+      u_tap.mbist_query(select_of(0, 0), response, 1);
+      if (response.state != MBIST_ABORTED)
+        fail($sformatf("MBIST state %0d after a stop, expected aborted", response.state));
+      start_delay = int'(stop - command) - response.cycles;
+
+      // Reset at the end of the March
+      u_tap.mbist_command(1, select_of(0, 0));
+      core_reset_pulse(u_tap.command_cycle + start_delay + ends[index]);
+      wait_cycles(20);
+      foreach (checked[macro])
+        expect_mbist(0, checked[macro], MBIST_IDLE, '0, response);
+    end
+  endtask
+
   // Main
 
   initial begin
@@ -1493,12 +1599,22 @@ module pss_tb;
     power_on_reset();
     case (test_name)
       "workload":     test_workload();
-      "stripes":      test_stripes();
+      "stripes": begin
+        test_stripes();
+        test_overlap_seven();
+      end
       "backpressure": test_backpressure();
       "resets":       test_resets();
       "config":       test_config();
-      "mbist":        test_mbist();
-      "mbist_abort":  test_mbist_abort();
+      "mbist": begin
+        test_mbist();
+        test_mbist_search(0);
+      end
+      "mbist_abort": begin
+        test_mbist_abort();
+        test_mbist_search(1);
+        test_mbist_end_reset();
+      end
       "mbist_bits":   test_mbist_bits();
       "mbist_stop":   test_mbist_stop();
       "pause_race":   test_pause_race();
