@@ -440,3 +440,45 @@ the rule that would make the change observable.
        passes the lanes in that time.
      - None at the ports. The lanes' settings inputs would have to be
        observable, or the beam data defined while valid is low.
+   * - Top, 1.1
+     - Stage 2 of a live-bit synchronizer (``g_live[4]``) loses its reset.
+     - The APB domain stays in reset for two ``pclk`` edges after
+       ``presetn`` rises, and stage 2 takes stage 1's reset value on the
+       first of them, so no read after release can see the difference, even
+       with the link stalled across the reset.
+     - None at the ports while the APB reset synchronizer holds the domain
+       for two edges.
+   * - Lane
+     - Pair 1's write enable of the boundary buffer is held high.
+     - Every capture also writes bank 0, pair 1 at the capture address. In
+       bank 0 the odd beat overwrites that address on the next capture, and
+       the extra writes during bank 1 captures land in cells that are
+       rewritten before any replay reads them.
+     - None at the ports.
+   * - Lane
+     - The ramp stage's ``out_valid`` loses its reset.
+     - The core synchronizer holds reset for at least two edges, and the
+       first clears what feeds the second.
+     - A lane port rule that one cycle of ``rst_n`` low resets the lane,
+       checked by a bench that drives a lane alone.
+   * - Lane
+     - The output slice's ``main_free`` ignores ``main_valid``.
+     - Only while lane 0's own link refuses, a beat that reaches an empty
+       slice waits one cycle in the skid entry. Nothing is lost or
+       reordered, and beats behind a refusal are exempt from the latency.
+     - A bound on when a refusing link presents its held beats.
+   * - Lane
+     - The line buffer's read enable is held high in function mode.
+     - The extra reads fall in cycles whose data nothing captures.
+     - None at the ports.
+   * - Lane
+     - The input slice's ``empty`` ignores its register.
+     - ``out_idle`` can rise for one cycle while one beat sits in the input
+       register, and the splitter needs four drained cycles in a row.
+     - A lane rule that ``out_idle`` is low while the lane holds a beat.
+   * - Lane
+     - The 256-word March's finished flag becomes a one-cycle pulse.
+     - The 64-word March always ends first, so ``bist_done`` rises in the
+       same cycle. The mutant is equivalent, but the proof needs an
+       invariant over thousands of cycles.
+     - None, equivalent.

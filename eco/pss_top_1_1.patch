@@ -984,7 +984,7 @@
    // Pause decisions that race the rasterizer, and a stall at a frame end
    task automatic test_pause_race();
      stripe_config_t settings;
-@@ -1471,6 +1926,7 @@
+@@ -1577,6 +2032,7 @@
      if (!$value$plusargs("tck_ns=%f", tck_period))
        tck_period = (test_name.substr(0, 4) == "mbist") ? 5.0 : 40.0;
      void'($urandom(seed));
@@ -992,7 +992,7 @@
      $display("test %s, seed %0d, clk %.5f ns, pclk %.1f ns, tck %.1f ns", test_name, seed, clk_period,
               pclk_period, tck_period);
  
-@@ -1502,6 +1958,7 @@
+@@ -1618,6 +2074,7 @@
        "mbist_bits":   test_mbist_bits();
        "mbist_stop":   test_mbist_stop();
        "pause_race":   test_pause_race();
