@@ -317,7 +317,8 @@ findings R9 to R13.
        swept gates. Repairs hold every start cell and net, so no start cell
        is resized or moved, and goals bound the cells added, removed and
        moved and the nets rerouted.
-     - The ECO's sign-off run (``runs/top_eco.rst``).
+     - The ECO's sign-off run (``runs/top_eco_signoff.rst``): frozen passed,
+       with 131 removals and 97 clock-tree additions named under except.
    * - E2
      - serious
      - The project's BIST simulation and the hand-off TAP check held the 1.0
@@ -351,7 +352,8 @@ findings R9 to R13.
        ``pss_top_eco``.
      - ``make eco-patch`` runs ahead of every CI step that reads
        ``pss_top_eco``.
-     - CI (``ci-bench-eco``, ``ci-early-eco``).
+     - CI (``ci-bench-eco``, ``ci-early-eco``), which passed from a clean
+       clone of commit 7489b9a.
    * - R9
      - moderate
      - The Liberty area of the timing models was the cells' area (top
@@ -360,21 +362,24 @@ findings R9 to R13.
        a fortieth of its size.
      - Every handed-off Liberty carries the outline as its area.
      - ``make handoff`` compares each Liberty's area with its LEF's size;
-       ``make test-handoff`` (a Liberty with the cells' area fails).
+       ``make test-handoff`` (a Liberty with the cells' area fails). Both
+       passed on 1.0's layout; not yet run on 1.1's.
    * - R10
      - moderate
      - The block's timing model covered mode func only, so the chip had no
        model of the block in scan shift, capture or MBIST.
      - A model for every mode and corner, each compared with the block's
        timing in that mode at every port.
-     - ``make handoff-models`` (12 models within 2 ps of the netlist).
+     - ``make handoff-models``: 12 models within 2 ps of the netlist on
+       1.0's layout; not yet run on 1.1's.
    * - R11
      - moderate
      - Neither level carried spare cells, so any change after tapeout needs
        new base layers.
      - The ECO places 160 spare cells in eight groups of the top. The lanes
        carry none, which stays open.
-     - The ECO's sign-off run; the spare list in the integration notes.
+     - The ECO's sign-off run (structure passed with the spares); the spare
+       list in the integration notes.
    * - R12
      - minor
      - ``runs/signoff.csv`` held the top's cell area and wire length from
@@ -386,7 +391,8 @@ findings R9 to R13.
      - The command's DRC deck and its mutants were judged on one draw only:
        40 of the lane's 198 windows and 453 of the top's 2,262.
      - Runs of ``drc`` and ``mutants`` with seeds 1, 2 and 3 at both levels.
-     - ``runs/drc_seeds.rst``.
+     - ``runs/drc_seeds.rst``: the lane's three draws ran, the top's were
+       stopped for want of cores and are open.
 
 Mutants the bench cannot catch
 ------------------------------

@@ -23,6 +23,8 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 `top_signoff_eco`_     top    lane            sign-off, open   +44.0     0        +9.9     0         0      5,526.2
 `top_ir_centre`_       top    lane            sign-off, part   +16.0     0        +9.9     0         n/a    5,459.1
 `clean_signoff_2`_     top    lane            sign-off, pass   +16.0     0        +9.9     0         0      5,459.1
+`top_eco`_             top    lane            ECO, finish      +15.9     0        +8.0     0         0      5,571.3
+`top_eco_signoff`_     top    lane            sign-off, part   >0        0        >0       0         n/a    5,571.3
 `lane_first_route`_    lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
 `lane_port_buffers`_   lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
 `lane_signoff`_        lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
@@ -41,6 +43,8 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 .. _top_signoff_eco: top_signoff_eco.rst
 .. _top_ir_centre: top_ir_centre.rst
 .. _clean_signoff_2: clean_signoff_2.rst
+.. _top_eco: top_eco.rst
+.. _top_eco_signoff: top_eco_signoff.rst
 .. _lane_first_route: lane_first_route.rst
 .. _lane_port_buffers: lane_port_buffers.rst
 .. _lane_signoff: lane_signoff.rst
@@ -52,7 +56,12 @@ figures the README takes. Its lane row gives the worst register setup slack
 from the release run's slow parasitics, read with the stand-alone
 constraints of mode func.
 
-Five records stand outside the table: ``first_synthesis.rst`` (cell counts
+``top_eco`` is release 1.1, the ECO of the routed 1.0 top, at the flow's own
+extraction, and ``top_eco_signoff`` the sign-off command's whole run on it in
+the working build.
+
+Six records stand outside the table: ``drc_seeds.rst`` (the DRC deck and
+the mutants on other draws), ``first_synthesis.rst`` (cell counts
 of both levels and the decisions they set), ``ir_trial.rst`` (the top's
 grid-only IR trial on the bump map), ``lane_new_bench.rst`` (the lane's
 bench-driven checks on the extended bench), ``peak_power.rst`` (power on both
