@@ -4,11 +4,11 @@ Release 1.1: the sign-off command on the ECO
 ``signoff run signoff/pss_top_eco.toml -j 12 --record`` ran whole on the
 ECO's layout of commit e9be834 (``runs/top_eco.rst``), in the working build,
 where the lane and the 1.0 top were those of the release 1.0 run. It started
-at 22:19 and had not ended 2 h 25 min later, beside other work, when the
-session's time for landing came: the routing, IR drop, DRC, levels, goals and
-record checks had not reported, and the run was stopped. So it has no
-verdict line, and ``runs/signoff.csv`` has no row of the ECO yet. Of the 28
-checks that reported, 22 passed and 6 failed.
+at 22:19 and had not ended 2 h 33 min later, beside other work, when the
+session's time for landing came: the routing, levels, goals and record checks
+had not reported, and the run was stopped. So it has no verdict line, and
+``runs/signoff.csv`` has no row of the ECO yet. Of the 30 checks that
+reported, 24 passed and 6 failed.
 
 Checks so far (the figure after each is the number of items that passed):
 
@@ -33,6 +33,8 @@ constrained   pass
 exceptions    pass
 power         pass        5 of 5
 lvs           pass        7 of 7
+ir            pass        2 of 2
+drc           pass        3 of 3, on the run's draw of windows
 electrical    fail        13 of 37: clock and scan enable slew, leaf fanout
 clocks        fail        40 of 44: clock slew at the new flops, TT
 bench         fail        16 of 17: the ``resets`` case, see below
