@@ -210,6 +210,7 @@ test: kit lane-gplace tool-check
 	$(PYTHON) tests/test_macro_libs.py --kit $(KIT_LIB_DIR) $(MACRO_LIBS)
 	bash tests/test_stamp.sh
 	bash tests/test_check_floorplan.sh
+	bash tests/test_eco_route.sh
 
 clean-lane:
 	rm -rf $(BUILD)/pss_lane

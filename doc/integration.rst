@@ -205,11 +205,14 @@ Spare cells
 
 Release 1.1 carries spare cells in the top, so that a later change of about
 its own size (a few dozen flip-flops and a few hundred gates) can be made in
-the metal layers alone. There are eight groups of 20 cells, each cell with a
-tie-low cell of its own on every input, placed in free rows where the top's
-logic lies. The flip-flops' clock pins sit on the core clock tree, on the leaf
-of the nearest start flop of their area, and their outputs are open. The
-spares are in no scan chain, because they hold nothing that a test reads.
+the metal layers alone. There are eight groups of 20 cells, placed in free
+rows where the top's logic lies, with every input tied low: each five spares
+share one tie-low cell. The flip-flops' clock pins sit on the core clock tree,
+on a leaf whose buffer lies within 40 um and which holds fewer than the tree's
+24 sinks, or else on a leaf buffer that the ECO added for them
+(``eco_clkbuf_N``, at the same depth of the tree as its neighbours). Their
+outputs are open. The spares are in no scan chain, because they hold nothing
+that a test reads, and they carry dont_touch in the database.
 
 =============  ==========================================  ==================================
 Group          Where                                       Cells
@@ -224,7 +227,8 @@ channel_west   transport registers of lanes 0 to 3
 channel_east   transport registers of lanes 4 to 7
 =============  ==========================================  ==================================
 
-Each spare's instance name is ``spare_GROUP_N`` and its tie ``spare_GROUP_N_tie``.
+Each spare's instance name is ``spare_GROUP_N`` and its tie ``spare_GROUP_tie_K``
+(spares 5K to 5K+4).
 The lanes carry no spare cells.
 
 Views and how to rebuild them

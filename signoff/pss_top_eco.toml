@@ -236,7 +236,7 @@ to_ns = "peak_to_ns"
 start = "build/pss_top/finish/pss_top.def"
 keep = ["pins", "outline", "placement", "clock_tree"]
 except = ["link_refused*", "u_snapshot.links_window*", "u_snapshot.frame_ended*", "u_snapshot.status_links*",
-  "u_apb.links_record*", "u_apb.g_live*", "spare_*", "_22803_", "_22809_", "_22810_", "_22821_", "_22822_",
+  "u_apb.links_record*", "u_apb.g_live*", "spare_*", "eco_clkbuf_*", "_22803_", "_22809_", "_22810_", "_22821_", "_22822_",
   "_22827_", "_22828_", "_22829_", "_22831_", "_22834_", "_22835_", "_22837_", "_22838_", "_22839_", "_22840_",
   "_22844_", "_22845_", "_22848_", "_22852_", "_22854_", "_22855_", "_22856_", "_22857_", "_22858_", "_22859_",
   "_22862_", "_22863_", "_22864_", "_22865_", "_22866_", "_22867_", "_22868_", "_22869_", "_22870_", "_22871_",
@@ -251,7 +251,7 @@ except = ["link_refused*", "u_snapshot.links_window*", "u_snapshot.frame_ended*"
   "_25318_", "_25319_", "_25320_", "_26740_", "_26741_", "_26742_", "_26743_", "_26745_", "_36468_",
   "fanout62607", "rebuffer63011", "rebuffer63012", "rebuffer63013", "rebuffer63014", "rebuffer63015",
   "rebuffer63017"]
-reason = "the link refusal record adds 49 flops on existing clock leaves (link_refused, links_window, frame_ended, status_links, links_record and the live synchronizers), the spare groups add flops on core clock leaves, and the replaced cones of the APB read data, the APB error flag and TAP data register bits 28 and 29 leave their old gates"
+reason = "the link refusal record adds 49 flops to the clock trees (link_refused, links_window, frame_ended, status_links, links_record and the live synchronizers), the spare groups add flops on core clock leaves, new leaf buffers (eco_clkbuf) take the new flops where no leaf nearby has room under the cluster size, and the replaced cones of the APB read data, the APB error flag and TAP data register bits 28 and 29 leave their old gates"
 
 # The ECO's own targets, on the frozen figures: the change stays of its planned size and moves nothing
 [[goal]]

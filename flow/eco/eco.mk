@@ -63,15 +63,53 @@ $(TOP_ECO)/eco.stamp: $(TOP_ECO)/edits.stamp $(TOP)/finish.stamp FORCE
 	  -- '$(ECO_FLOW_ENV) FLOW_REPORTS=$(TOP_ECO)/eco FLOW_OUT=$(TOP_ECO)/eco/pss_top FLOW_IN=$(TOP)/finish/pss_top.odb \
 	     ECO_EDITS=$(TOP_ECO)/edits.tsv $(call route,flow/eco/eco.tcl,$(TOP_ECO)/eco/eco.log)'
 
-# Route until clean, fill and time the ECO
-$(TOP_ECO)/finish.stamp: $(TOP_ECO)/eco.stamp FORCE
+# Route the nets that the ECO changed, every other wire held: $(1) the design as DEF, $(2) the folder, $(3) the
+# list of added cells
+# Wires over an added cell's pins stay ordinary nets, which the router may move to reach those pins; held as
+# special wiring they shut 118 pins in. The routed nets' wiring is spliced into the design's DEF, and the
+# database is read from that. Held trunks lose their double spacing to the router; keeping it by blockages
+# (--keepout-layer) left 4,515 violations in a trial, so it is not used.
+ECO_ROUTE_SCRIPTS := flow/eco/route.tcl flow/eco/load.tcl scripts/eco_route.py
+eco_route_step = $(PYTHON) scripts/eco_route.py hold --def $(1) --tech-lef $(TECH_LEF) --out $(2)/held.def \
+    --nets $(2)/nets.txt --free-cells $(3) $(foreach lef,$(TOP_LEFS),--cell-lef $(lef)) && \
+  FLOW_LEFS="$(TOP_LEFS)" FLOW_SETTINGS=$(top_FLOW)/settings.tcl FLOW_HOOK=$(TOP_ROUTER_HOOK) FLOW_REPORTS=$(2) \
+    ECO_ROUTE_DEF=$(2)/held.def ECO_ROUTED_DEF=$(2)/routed.def $(call route,flow/eco/route.tcl,$(2)/route.log) && \
+  $(PYTHON) scripts/eco_route.py splice --def $(1) --routed $(2)/routed.def --nets $(2)/nets.txt \
+    --out $(2)/pss_top.def --report $(2)/rerouted.txt && \
+  FLOW_LEFS="$(TOP_LEFS)" ECO_SPLICED_DEF=$(2)/pss_top.def ECO_LOADED_DB=$(2)/pss_top.odb \
+    $(call route,flow/eco/load.tcl,$(2)/load.log) && \
+  rm -f $(2)/held.def $(2)/routed.def
+$(TOP_ECO)/route.stamp: $(TOP_ECO)/eco.stamp FORCE
+	@mkdir -p $(TOP_ECO)/route
+	@$(STAMP) $@ --inputs $(TOP_ECO)/eco/pss_top.def $(TOP_ECO)/eco/cells_added.txt $(ECO_ROUTE_SCRIPTS) \
+	  $(TOP_ROUTER_INPUTS) \
+	  --vars "$(THREADS) $(ROUTER_VERSION)" --outputs $(TOP_ECO)/route/pss_top.odb $(TOP_ECO)/route/pss_top.def \
+	  -- '$(call eco_route_step,$(TOP_ECO)/eco/pss_top.def,$(TOP_ECO)/route,$(TOP_ECO)/eco/cells_added.txt)'
+
+# Time the routed ECO, repair its new cells if they miss and route again, then fill
+# Each pass that repairs writes the design for another route step; the last pass may not repair.
+ECO_FINISH_PASSES := 3
+$(TOP_ECO)/finish.stamp: $(TOP_ECO)/route.stamp FORCE
 	@mkdir -p $(TOP_ECO)/finish
-	@$(STAMP) $@ --inputs $(TOP_ECO)/eco/pss_top.odb $(TOP_ECO)/eco/eco_drc.rpt flow/eco/finish.tcl flow/eco/slacks.tcl \
-	  $(TOP_TIMING_SCRIPTS) $(top_SDC) $(TOP_ROUTER_INPUTS) \
-	  --vars "$(THREADS) $(ROUTER_VERSION) $(top_DONT_USE)" \
+	@$(STAMP) $@ --inputs $(TOP_ECO)/route/pss_top.odb $(TOP_ECO)/eco/cells_added.txt flow/eco/finish.tcl \
+	  flow/eco/slacks.tcl $(ECO_ROUTE_SCRIPTS) $(TOP_TIMING_SCRIPTS) $(top_SDC) $(TOP_ROUTER_INPUTS) \
+	  --vars "$(THREADS) $(ROUTER_VERSION) $(top_DONT_USE) $(ECO_FINISH_PASSES)" \
 	  --outputs $(TOP_ECO)/finish/pss_top.odb $(TOP_ECO)/finish/pss_top.def $(TOP_ECO)/finish/pss_top.v \
-	  -- '$(ECO_FLOW_ENV) FLOW_REPORTS=$(TOP_ECO)/finish FLOW_OUT=$(TOP_ECO)/finish/pss_top \
-	     FLOW_IN=$(TOP_ECO)/eco/pss_top.odb $(call route,flow/eco/finish.tcl,$(TOP_ECO)/finish/finish.log)'
+	  -- 'rm -rf $(TOP_ECO)/finish/* $(TOP_ECO)/reroute_* && \
+	     cp $(TOP_ECO)/eco/cells_added.txt $(TOP_ECO)/finish/cells_added.txt && \
+	     cp $(TOP_ECO)/route/rerouted.txt $(TOP_ECO)/finish/rerouted.txt && \
+	     db=$(TOP_ECO)/route/pss_top.odb && \
+	     for pass in $$(seq 1 $(ECO_FINISH_PASSES)); do \
+	       rm -f $(TOP_ECO)/finish/repaired.def && \
+	       $(ECO_FLOW_ENV) FLOW_REPORTS=$(TOP_ECO)/finish FLOW_OUT=$(TOP_ECO)/finish/pss_top FLOW_IN=$$db \
+	         ECO_PASS=$$pass ECO_LAST_PASS=$(ECO_FINISH_PASSES) ECO_ADDED=$(TOP_ECO)/finish/cells_added.txt \
+	         $(call route,flow/eco/finish.tcl,$(TOP_ECO)/finish/finish_$$pass.log) || exit 1; \
+	       [ -f $(TOP_ECO)/finish/repaired.def ] || break; \
+	       mkdir -p $(TOP_ECO)/reroute_$$pass && \
+	       $(call eco_route_step,$(TOP_ECO)/finish/repaired.def,$(TOP_ECO)/reroute_$$pass,$(TOP_ECO)/finish/cells_repaired.txt) && \
+	       cat $(TOP_ECO)/reroute_$$pass/rerouted.txt >> $(TOP_ECO)/finish/rerouted.txt && \
+	       db=$(TOP_ECO)/reroute_$$pass/pss_top.odb || exit 1; \
+	     done && test -f $(TOP_ECO)/finish/pss_top.odb'
 
 # Merge the ECO's GDS, as the frozen top's
 .PHONY: top-eco-gds

@@ -9,7 +9,6 @@ set ::clock_tree_built 1
 source flow/top/scenes.tcl
 set_propagated_clock [all_clocks]
 source flow/top/figures.tcl
-source flow/top/detail_route.tcl
 set edits_file [flow_setting ECO_EDITS]
 
 source flow/eco/slacks.tcl
@@ -32,7 +31,7 @@ foreach inst [$block getInsts] {
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set places {}
@@ -53,7 +52,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-global_route -start_incremental
 
 # Centre of an instance, in database units
 proc centre {inst} {
@@ -310,6 +308,7 @@ foreach connection $connections {
   set tap_net [odb::dbNet_create $block eco_tap_[dict size $taps]_net]
   [$tap findITerm A] connect [$port getNet]
   [$tap findITerm Y] connect $tap_net
+  $tap setDoNotTouch 1
   lappend created [$tap getName]
   dict set anchors [$tap getName] {}
   dict set neighbours [$tap getName] {}
@@ -337,27 +336,64 @@ foreach name $created {
 dict for {name spot} $explicit {
   dict set place $name $spot
 }
-for {set round 0} {$round < 50} {incr round} {
-  foreach name $created {
-    if {[dict exists $explicit $name]} {
-      continue
+proc spread {} {
+  global created explicit anchors neighbours place
+  for {set round 0} {$round < 50} {incr round} {
+    foreach name $created {
+      if {[dict exists $explicit $name]} {
+        continue
+      }
+      set points [dict get $anchors $name]
+      foreach other [dict get $neighbours $name] {
+        lappend points [dict get $place $other]
+      }
+      if {[llength $points] == 0} {
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      dict set place $name [list [expr {int($x / [llength $points])}] [expr {int($y / [llength $points])}]]
     }
-    set points [dict get $anchors $name]
-    foreach other [dict get $neighbours $name] {
-      lappend points [dict get $place $other]
-    }
-    if {[llength $points] == 0} {
-      continue
-    }
-    set x 0.0
-    set y 0.0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
-    }
-    dict set place $name [list [expr {int($x / [llength $points])}] [expr {int($y / [llength $points])}]]
   }
 }
+# Move a spot that lies over a hardened block to the nearest place beside it
+# Springs pay no heed to the lanes, and a cell whose spot lies over one is legalized into the nearest channel,
+# away from the clock leaf that was chosen for its spot.
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc beside_blocks {spot} {
+  global block_boxes dbu
+  lassign $spot x y
+  set margin [expr {$dbu / 2}]
+  foreach box $block_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set choices [list [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
+      lassign [lindex [lsort -integer -index 0 $choices] 0] far x y
+    }
+  }
+  return [list $x $y]
+}
+proc spread_beside {} {
+  global created explicit place
+  spread
+  foreach name $created {
+    if {![dict exists $explicit $name]} {
+      dict set place $name [beside_blocks [dict get $place $name]]
+    }
+  }
+}
+spread_beside
 
 # Nearest copy of a buffered signal to a place, by the nearest pin on each copy
 proc nearest_copy {net spot} {
@@ -423,25 +459,187 @@ foreach inst [$block getInsts] {
   }
   dict set leaf_seen [$net getName] 1
   set clock [clock_root [$inst findITerm CLK]]
-  if {$clock ne ""} {
-    dict lappend leaves $clock [list $net [centre [[$net getFirstOutput] getInst]]]
+  set buffer [[$net getFirstOutput] getInst]
+  if {$clock ne "" && [$buffer findITerm A] ne "NULL"} {
+    set sinks 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        incr sinks
+      }
+    }
+    dict lappend leaves $clock [list $net [centre $buffer] $sinks $buffer]
   }
 }
+set clock_sinks {}
+set clock_leaf_count 0
 
-# A new flop takes the leaf whose buffer is nearest, so that its clock wire stays as short as its neighbours'
-proc nearest_leaf {clock spot} {
-  global leaves
-  set best ""
-  set best_distance 0
+# Hang the new clock pins on leaves of their clock, no leaf above the tree's cluster size
+# A pin takes the nearest leaf that has room and whose buffer lies within reach. The pins left over are grouped
+# by place, and each group gets a leaf buffer of its own among its pins, of the nearest leaf's master and fed
+# from that leaf's parent, so that it sits at the same depth of the tree as its neighbours.
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc hang_clock_pins {} {
+  global leaves clock_sinks clock_cluster_size block dbu place explicit created
+  set reach [expr {40 * $dbu}]
+  set group_reach [expr {30 * $dbu}]
+  set group_size $clock_cluster_size
+  set report {}
+  foreach clock [lsort -unique [lmap sink $clock_sinks {lindex $sink 1}]] {
+    set all [dict get $leaves $clock]
+    set left {}
+    foreach sink $clock_sinks {
+      lassign $sink term sink_clock spot
+      if {$sink_clock ne $clock} {
+        continue
+      }
+      set best -1
+      set best_distance 0
+      for {set index 0} {$index < [llength $all]} {incr index} {
+        lassign [lindex $all $index] net at sinks
+        set far [distance $at $spot]
+        if {$sinks < $clock_cluster_size && $far <= $reach && ($best < 0 || $far < $best_distance)} {
+          set best $index
+          set best_distance $far
+        }
+      }
+      if {$best < 0} {
+        lappend left $sink
+        continue
+      }
+      lassign [lindex $all $best] net at sinks buffer
+      $term connect $net
+      lset all $best [list $net $at [expr {$sinks + 1}] $buffer]
+      lappend report "[[$term getInst] getName] [$net getName] [expr {$sinks + 1}]"
+    }
+    while {[llength $left]} {
+      set seed [lindex [lindex $left 0] 2]
+      set near {}
+      foreach sink $left {
+        lappend near [list [distance [lindex $sink 2] $seed] $sink]
+      }
+      set group {}
+      set rest {}
+      foreach item [lsort -integer -index 0 $near] {
+        lassign $item far sink
+        if {$far <= $group_reach && [llength $group] < $group_size} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set left $rest
+      set x 0.0
+      set y 0.0
+      foreach sink $group {
+        set x [expr {$x + [lindex $sink 2 0]}]
+        set y [expr {$y + [lindex $sink 2 1]}]
+      }
+      set spot [list [expr {int($x / [llength $group])}] [expr {int($y / [llength $group])}]]
+      set model ""
+      set model_distance 0
+      foreach leaf $all {
+        lassign $leaf net at sinks buffer
+        if {[string match eco_clkbuf_* [$buffer getName]]} {
+          continue
+        }
+        if {$model eq "" || [distance $at $spot] < $model_distance} {
+          set model $buffer
+          set model_distance [distance $at $spot]
+        }
+      }
+      set parent [[$model findITerm A] getNet]
+      set name eco_clkbuf_$::clock_leaf_count
+      set buffer [odb::dbInst_create $block [$model getMaster] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      dict set place $name $spot
+      dict set explicit $name $spot
+      lappend created $name
+      incr ::clock_leaf_count
+      foreach sink $group {
+        [lindex $sink 0] connect $net
+        lappend report "[[[lindex $sink 0] getInst] getName] [$net getName] [llength $group]"
+      }
+      lappend all [list $net $spot [llength $group] $buffer]
+      puts [format "eco: leaf %s (%s) on %s for %d pins at %.1f %.1f um" $name [[$model getMaster] getName] \
+        [$parent getName] [llength $group] [expr {[lindex $spot 0] / double($dbu)}] [expr {[lindex $spot 1] / double($dbu)}]]
+    }
+    dict set leaves $clock $all
+  }
+  puts "eco: [llength $clock_sinks] new clock pins on the tree, $::clock_leaf_count new leaves so far"
+  return $report
+}
+
+# Put a new flop that its springs leave far from every leaf of its clock among its unit's registers of that clock
+# The APB's new flops settled halfway to the link column, 400 um from the nearest pclk leaf, whose tree lies
+# only in the APB's corner: the first layout hung 24 of them from one leaf and took its slew to 1.1 ns. Flops of
+# the core clock, whose leaves lie in every channel, stay where their springs put them, even over a lane, which
+# is 108 um high: placed among the snapshot's registers, the refusal record's paths from the link column missed
+# setup by up to 450 ps in a trial. The other new cells then settle again between their anchors.
+set flop_clocks [dict create]
+foreach connection $connections {
+  lassign $connection name pin reference
+  if {[string match clock:* $reference]} {
+    dict set flop_clocks $name [string range $reference 6 end]
+  }
+}
+set leaf_reach_far [expr {150 * $dbu}]
+set unit_spots [dict create]
+set moved_flops 0
+foreach {name master} $new_flops {
+  if {[dict exists $explicit $name] || ![regexp {^([^.]+)\.} $name -> unit]} {
+    continue
+  }
+  set clock [dict get $flop_clocks $name]
+  set spot [dict get $place $name]
+  set near 0
   foreach leaf [dict get $leaves $clock] {
-    lassign $leaf net place
-    set distance [expr {abs([lindex $place 0] - [lindex $spot 0]) + abs([lindex $place 1] - [lindex $spot 1])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {[distance [lindex $leaf 1] $spot] <= $leaf_reach_far} {
+      set near 1
+      break
     }
   }
-  return $best
+  if {$near} {
+    continue
+  }
+  if {![dict exists $unit_spots $unit/$clock]} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![string match $unit.* [$inst getName]] || ![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || \
+          [lsearch -exact $created [$inst getName]] >= 0} {
+        continue
+      }
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$leaf eq "NULL" || [clock_root [$inst findITerm CLK]] ne $clock} {
+        continue
+      }
+      lassign [centre $inst] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+      incr count
+    }
+    if {$count == 0} {
+      error "eco: $unit has no register on $clock to place $name beside"
+    }
+    dict set unit_spots $unit/$clock [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
+  }
+  dict set explicit $name [dict get $unit_spots $unit/$clock]
+  dict set place $name [dict get $unit_spots $unit/$clock]
+  incr moved_flops
+  puts "eco: $name is [expr {$leaf_reach_far / $dbu}] um or more from every leaf of $clock"
+}
+dict for {key spot} $unit_spots {
+  puts [format "eco: new flops of %s far from its leaves placed at %.1f %.1f um" $key \
+    [expr {[lindex $spot 0] / double($dbu)}] [expr {[lindex $spot 1] / double($dbu)}]]
+}
+if {$moved_flops} {
+  spread_beside
 }
 
 # Note each changed register's old D net before its new cone takes the pin
@@ -467,7 +665,8 @@ foreach connection $connections {
   if {$kind eq "new"} {
     set net [$block findNet $what]
   } elseif {$kind eq "clock"} {
-    set net [nearest_leaf $what [dict get $place $name]]
+    lappend clock_sinks [list [find_pin $inst $pin] $what [dict get $place $name]]
+    continue
   } elseif {$kind eq "tie"} {
     set tie [odb::dbInst_create $block [$db findMaster [expr {$what ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]] eco_tie_$tie_count]
     set net [odb::dbNet_create $block eco_tie_${tie_count}_net]
@@ -535,6 +734,9 @@ puts "eco: [llength $swept] cells of the replaced cones swept"
 set swept_file [open $reports/swept.txt w]
 puts $swept_file [join [lsort $swept] \n]
 close $swept_file
+
+# Hang the new flops on the clock tree before they join the chains, which look for a predecessor on their leaf
+set leaf_report [hang_clock_pins]
 
 # Join the new flops to the scan chains of their clock
 # Each goes in after the nearest start flop of its clock whose successor on the chain has that clock too, so
@@ -639,6 +841,7 @@ set spare_areas {
   channel_east {u_xport4.* u_xport5.* u_xport6.* u_xport7.*}
 }
 set spares {}
+set spare_sinks {}
 foreach {area patterns} $spare_areas {
   set x 0.0
   set y 0.0
@@ -675,7 +878,7 @@ foreach {area patterns} $spare_areas {
           continue
         }
         if {[[$term getMTerm] getName] eq "CLK"} {
-          $term connect [nearest_leaf clk $spot]
+          lappend spare_sinks [list $term clk $spot]
         } else {
           $term connect $tie_net
         }
@@ -687,10 +890,15 @@ foreach {area patterns} $spare_areas {
     }
   }
 }
+puts "eco: [llength $spares] spare cells in [expr {[llength $spare_areas] / 2}] groups"
+set clock_sinks $spare_sinks
+lappend leaf_report {*}[hang_clock_pins]
+set out [open $reports/clock_leaves.txt w]
+puts $out [join $leaf_report \n]
+close $out
 foreach name $spares {
   [find_cell $name] setDoNotTouch 1
 }
-puts "eco: [llength $spares] spare cells in [expr {[llength $spare_areas] / 2}] groups"
 
 # Place the new cells at their spots and let the legalizer find each a free site, every start cell locked
 foreach name $created {
@@ -730,10 +938,45 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+# The beam ready ports' nets gained only a tap buffer's pin, and no repair may buffer them.
+foreach port [$block getBTerms] {
+  if {[string match beam*_ready [$port getName]] && [$port getNet] ne "NULL" && ![[$port getNet] isDoNotTouch]} {
+    [$port getNet] setDoNotTouch 1
+    lappend held_nets [$port getNet]
+  }
+}
 puts "eco: $held_cells start cells and [llength $held_nets] start nets held for the repairs"
+set eco_setup_margin 50
+# Repair setup on the paths that end at new and changed registers alone
+# At the placement's wire estimate the start paths from the beam ready ports read 90 ps worse than on the
+# extracted wires: the first layout's setup repair, whose worst end was such a start path, inserted 313 buffers
+# on new nets beside it. The start's own endpoints are cut for this repair only. On routed wires the repair
+# could only resize, and left 80 ps of a 490 ps miss in a trial, so the long new wires are buffered here. The
+# new paths read up to 140 ps better at the estimate than on the routed wires in a trial (the refusal's crossing
+# to the live synchronizers, 700 um long), so the repair keeps a margin for them. A margin of 150 ps took 333
+# buffers, a third of the cells that the ECO may add; the finish stage repairs what a smaller one leaves.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
-repair_timing -setup
+set new_ends [dict create]
+foreach name [concat $created $changed] {
+  dict set new_ends $name 1
+}
+set start_ends {}
+foreach pin [all_registers -data_pins] {
+  if {![dict exists $new_ends [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} {
+    lappend start_ends $pin
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend start_ends {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  }
+}
+lappend start_ends {*}[all_outputs]
+set_false_path -setup -to $start_ends
+puts "eco: [llength $start_ends] start endpoints left out of the setup repair"
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_path_exceptions -setup -to $start_ends
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
@@ -786,7 +1029,8 @@ foreach {label names} [list added $added removed $removed resized $resized moved
   puts "eco: [llength $names] cells $label"
 }
 
-# Take up the wires of every net whose pins changed or moved, and route them again
+# Take up the wires of every net whose pins changed or moved, for the route stage
+# That stage holds every other wire as it is, so these are the nets that the ECO routes again.
 set pins_after [net_pins]
 set rerouted 0
 dict for {name places} $pins_after {
@@ -802,8 +1046,5 @@ puts "eco: $rerouted nets to route"
 set figures [open $reports/rerouted.txt w]
 puts $figures "nets rerouted: $rerouted"
 close $figures
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations
-puts "eco: the router leaves [detailed_route_num_drvs] violations for the finish stage"
 
 source flow/common/save.tcl
