@@ -148,6 +148,17 @@ close $out
 filler_placement $filler_masters
 global_connect
 check_placement
+set floating 0
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  error "finish: $floating supply pins are on no net"
+}
 
 # Time the result
 time_extracted $reports/finish.spef

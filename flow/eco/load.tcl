@@ -1,5 +1,7 @@
 # Release 1.1 ECO: the database of the routed ECO, from the DEF that the route stage spliced
-# A DEF holds no dont_touch, so the spare cells and the beam ready taps get it again here.
+# A DEF holds neither dont_touch nor the supply connection rules, so the spare cells and the beam ready taps get
+# dont_touch again here, and the database the top grid's rules: without them the finish stage's fillers were
+# joined to no supply.
 
 proc flow_setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -11,6 +13,8 @@ foreach lef [flow_setting FLOW_LEFS] {
   read_lef $lef
 }
 read_def [flow_setting ECO_SPLICED_DEF]
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 set held 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
