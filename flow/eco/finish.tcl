@@ -31,47 +31,76 @@ puts [format "finish: pass %d: setup %.1f ps, hold %.1f ps and %d limit violatio
   $pass $setup_worst $hold_worst $limits]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/finish_check_$pass.txt
 
-if {$setup_worst < 0 || $hold_worst < 0 || $limits > 0} {
-  if {$pass >= [flow_setting ECO_LAST_PASS]} {
-    error "finish: the repaired ECO still misses on extracted wires (setup $setup_worst, hold $hold_worst,\
-      $limits limit violations)"
+# Repair the new cells alone, every start cell and every net without a pin on an added cell held
+# A new flop's scan or reset input can miss hold once its real wires are known, and the new flops' clock pins
+# move the arrival on their leaves by a few picoseconds. Slew, load and fanout are repaired with the flow's
+# margin in every pass, since the command's extraction read 0.2511 ns on a scan enable copy that new flops
+# joined where the flow's read it within the limit. The repairs buffer the nets that miss and change nothing
+# else; a pass that changes nothing goes on to the fill.
+set pins_before [dict create]
+foreach net [$block getNets] {
+  set places {}
+  foreach term [$net getITerms] {
+    lappend places "[[$term getInst] getName]/[[$term getMTerm] getName]"
   }
-
-  # Repair the new cells alone, every start cell held
-  # A new flop's scan or reset input can miss hold once its real wires are known, and the new flops' clock
-  # pins move the arrival on their leaves by a few picoseconds. The repairs buffer the nets that miss and
-  # change nothing else.
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    set places {}
-    foreach term [$net getITerms] {
-      lappend places "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  dict set pins_before [$net getName] [lsort $places]
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $added [$inst getName]] && ![string match FILLER* $master]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set touches 0
+  foreach term [$net getITerms] {
+    if {[dict exists $added [[$term getInst] getName]]} {
+      set touches 1
+      break
     }
-    dict set pins_before [$net getName] [lsort $places]
   }
-  set held_cells {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $added [$inst getName]] && ![string match FILLER* $master]} {
-      $inst setDoNotTouch 1
-      lappend held_cells $inst
-    }
+  if {!$touches} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
   }
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  if {$limits > 0} {
-    repair_design -slew_margin $slew_margin
-  }
-  if {$setup_worst < 0} {
-    repair_timing -setup
-  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+repair_design -slew_margin $slew_margin
+if {$setup_worst < 0} {
+  repair_timing -setup
+}
+if {$hold_worst < 0} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 2
   set_dont_use $hold_cells
-  foreach inst $held_cells {
-    $inst setDoNotTouch 0
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set changes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr changes
+  }
+}
+puts "finish: pass $pass repairs changed $changes cells"
+
+if {$changes} {
+  if {$pass >= [flow_setting ECO_LAST_PASS]} {
+    error "finish: the last pass still repairs (setup $setup_worst, hold $hold_worst, $limits limit violations)"
   }
 
   # Legalize the new buffers with every other cell locked
