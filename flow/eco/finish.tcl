@@ -31,7 +31,8 @@ puts [format "finish: pass %d: setup %.1f ps, hold %.1f ps and %d limit violatio
   $pass $setup_worst $hold_worst $limits]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/finish_check_$pass.txt
 
-# Repair the new cells alone, every start cell and every net without a pin on an added cell held
+# Repair the new cells alone, every start cell held, and every net held that has no pin on an added cell and meets
+# its limits
 # A new flop's scan or reset input can miss hold once its real wires are known, and the new flops' clock pins
 # move the arrival on their leaves by a few picoseconds. Slew, load and fanout are repaired with the flow's
 # margin in every pass, since the command's extraction read 0.2511 ns on a scan enable copy that new flops
@@ -53,14 +54,30 @@ foreach inst [$block getInsts] {
     lappend held_cells $inst
   }
 }
+# Nets that miss a limit now are free too, wherever they are: a wire beside new ones can miss by a few ps
+set missing [dict create]
+set report [open $reports/finish_check_$pass.txt]
+while {[gets $report line] >= 0} {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    foreach pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        dict set missing [get_full_name $net] 1
+      }
+    }
+  }
+}
+close $report
+if {[dict size $missing] == 0 && $limits > 0} {
+  error "finish: $limits limit violations, but no pin of them read from $reports/finish_check_$pass.txt"
+}
 set held_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
-  set touches 0
+  set touches [dict exists $missing [$net getName]]
   foreach term [$net getITerms] {
-    if {[dict exists $added [[$term getInst] getName]]} {
+    if {$touches || [dict exists $added [[$term getInst] getName]]} {
       set touches 1
       break
     }
@@ -78,11 +95,9 @@ repair_design -slew_margin $slew_margin
 if {$setup_worst < 0} {
   repair_timing -setup
 }
-if {$hold_worst < 0} {
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 2
-  set_dont_use $hold_cells
-}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 2
+set_dont_use $hold_cells
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
