@@ -31,8 +31,8 @@ puts [format "finish: pass %d: setup %.1f ps, hold %.1f ps and %d limit violatio
   $pass $setup_worst $hold_worst $limits]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/finish_check_$pass.txt
 
-# Repair the new cells alone, every start cell held, and every net held that has no pin on an added cell and meets
-# its limits
+# Repair the new cells alone, every start cell held, and for the slew repair every net held that has no pin on an
+# added cell and meets its limits
 # A new flop's scan or reset input can miss hold once its real wires are known, and the new flops' clock pins
 # move the arrival on their leaves by a few picoseconds. Slew, load and fanout are repaired with the flow's
 # margin in every pass, since the command's extraction read 0.2511 ns on a scan enable copy that new flops
@@ -92,6 +92,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 repair_design -slew_margin $slew_margin
+# The timing repairs may buffer any net on a path that misses: a start scan path's hold can miss by the new
+# clock loads, and only a buffer on its start net mends it.
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 if {$setup_worst < 0} {
   repair_timing -setup
 }
@@ -100,9 +105,6 @@ repair_timing -hold -hold_margin 2
 set_dont_use $hold_cells
 foreach inst $held_cells {
   $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
 }
 set changes 0
 foreach inst [$block getInsts] {
