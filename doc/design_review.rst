@@ -313,12 +313,13 @@ findings R9 to R13.
      - A ``[frozen]`` table whose ``except`` names only the new flops fails
        on the spare flops, on the swept gates of replaced cones and on any
        resized start cell that the legalizer shifts.
-     - The ``except`` list names the new flops, the spare cells and the
-       swept gates. Repairs hold every start cell and net, so no start cell
-       is resized or moved, and goals bound the cells added, removed and
-       moved and the nets rerouted.
-     - The ECO's sign-off run (``runs/top_eco_signoff.rst``): frozen passed,
-       with 131 removals and 97 clock-tree additions named under except.
+     - The ``except`` list names the new flops, the spare cells, the new
+       clock leaf buffers and the swept gates. Repairs hold every start cell
+       and net, so no start cell is resized or moved, and goals bound the
+       cells added, removed and moved and the nets rerouted.
+     - The ECO's sign-off runs (``runs/top_eco_signoff.rst``): frozen passed
+       on both layouts, on the second with 131 removals and 99 clock-tree
+       changes named under except.
    * - E2
      - serious
      - The project's BIST simulation and the hand-off TAP check held the 1.0
@@ -336,8 +337,13 @@ findings R9 to R13.
        pull a refusal flop far from its link and break the +16.0 ps setup
        slack of the beam ready paths.
      - The refusal is registered beside each link register, placed there
-       explicitly, and carried west through registers only.
-     - The slack table of the ECO record (``runs/top_eco.rst``).
+       explicitly, and carried west through registers only. Each beam ready
+       input is read through a buffer of its own at its pin.
+     - The slack table of the ECO record (``runs/top_eco.rst``): the beam
+       ready paths lost 6.1 ps at the slow corner (+17.8 to +11.7 ps at the
+       flow's extraction), 1.2 ps of it from the tap's pin and the rest from
+       a later clock arrival at the port budget's reference register. Not
+       met in full; open.
    * - E4
      - serious
      - A record taken only with completed frames never shows the stall that
@@ -378,21 +384,26 @@ findings R9 to R13.
        new base layers.
      - The ECO places 160 spare cells in eight groups of the top. The lanes
        carry none, which stays open.
-     - The ECO's sign-off run (structure passed with the spares); the spare
-       list in the integration notes.
+     - The ECO's sign-off runs (structure passed with the spares, 7 of 7, on
+       every layout); the spare list in the integration notes.
    * - R12
      - minor
      - ``runs/signoff.csv`` held the top's cell area and wire length from
        before the centre-line straps.
      - A run with ``--record`` of each final layout, with the file committed.
-     - The ECO's sign-off run with ``--record``.
+     - The ECO's whole run with ``--record`` on its second layout (commit
+       fa37acf, ``runs/top_eco_signoff.rst``), whose 20 figures
+       ``runs/signoff.csv`` now holds. The final layout differs from it
+       only in the finish stage's repair (12 buffers and 2 resized cells in
+       place of 13 and 2) and in its supply connections. The 1.0 rows stand
+       as the release run of 1.0 recorded them.
    * - R13
      - moderate
      - The command's DRC deck and its mutants were judged on one draw only:
        40 of the lane's 198 windows and 453 of the top's 2,262.
      - Runs of ``drc`` and ``mutants`` with seeds 1, 2 and 3 at both levels.
-     - ``runs/drc_seeds.rst``: the lane's three draws ran, the top's were
-       stopped for want of cores and are open.
+     - ``runs/drc_seeds.rst``: the lane's three draws ran; the top's have
+       not run on the ECO's layout and are open.
 
 Mutants the bench cannot catch
 ------------------------------

@@ -23,8 +23,8 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 `top_signoff_eco`_     top    lane            sign-off, open   +44.0     0        +9.9     0         0      5,526.2
 `top_ir_centre`_       top    lane            sign-off, part   +16.0     0        +9.9     0         n/a    5,459.1
 `clean_signoff_2`_     top    lane            sign-off, pass   +16.0     0        +9.9     0         0      5,459.1
-`top_eco`_             top    lane            ECO, finish      +15.9     0        +8.0     0         0      5,571.3
-`top_eco_signoff`_     top    lane            sign-off, part   >0        0        >0       0         n/a    5,571.3
+`top_eco`_             top    lane            ECO, finish      +12.8     0        +8.3     0         0      5,549.1
+`top_eco_signoff`_     top    lane            sign-off, fail   +9.9      0        +7.8     0         0      5,549.2
 `lane_first_route`_    lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
 `lane_port_buffers`_   lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
 `lane_signoff`_        lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
@@ -57,8 +57,10 @@ from the release run's slow parasitics, read with the stand-alone
 constraints of mode func.
 
 ``top_eco`` is release 1.1, the ECO of the routed 1.0 top, at the flow's own
-extraction, and ``top_eco_signoff`` the sign-off command's whole run on it in
-the working build.
+extraction (its final layout, commit e717397), and ``top_eco_signoff`` the
+sign-off command's whole runs on its first layout and its second (commit
+fa37acf, whose figures the row gives), in the working build, and its partial
+runs on the final layout.
 
 Six records stand outside the table: ``drc_seeds.rst`` (the DRC deck and
 the mutants on other draws), ``first_synthesis.rst`` (cell counts

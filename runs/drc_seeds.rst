@@ -60,6 +60,7 @@ priority encoder, so other draws may still find survivors there.
 Top
 ---
 
-The top's draws of seeds 1, 2 and 3 were started on the ECO's layout beside
-its sign-off run and stopped before the deck had finished, to give that run
-the cores. They are open.
+The top's draws of seeds 1, 2 and 3 were started on the ECO's first layout
+beside its sign-off run and stopped before the deck had finished, to give
+that run the cores. The ECO's layout has changed since (commit e717397), and
+no draw has run on it. They are open.

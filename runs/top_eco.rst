@@ -5,9 +5,10 @@ Release 1.1 adds the LINKS register and new identifiers (interface
 description, Link refusals) to the routed 1.0 top, with the lanes, ports and
 outline unchanged. ``make top-eco`` runs it: the patch, synthesis of the
 patched top, the register comparison, the ECO stage on the 1.0 finish
-database, the finish stage, the GDS and the scan chain trace. The figures
-below come from the layout at commit e9be834 (the flow's own extraction),
-which the sign-off run of ``runs/top_eco_signoff.rst`` judged.
+database, the route stage, the finish stage, the GDS and the scan chain
+trace. The figures below come from the layout of commit e717397 (the flow's
+own extraction) unless a paragraph names the first layout, of commit
+e9be834, which ``runs/top_eco_signoff.rst`` judged.
 
 What was patched
 ----------------
@@ -37,23 +38,65 @@ that the layout had rebuilt are referred to by their synthesized nets; the
 APB one serves through one new inverter, because the new netlist has its
 other polarity.
 
+How the ECO is laid out
+-----------------------
+
+- Placement: each refusal flop is put beside its link register, each beam
+  ready input is read through a buffer of its own at its pin, and the other
+  new cells settle between their anchors as springs would, moved off the
+  lanes. A new flop that this leaves 150 um or more from every leaf of its
+  clock is put among its unit's registers of that clock: the 24 new ``pclk``
+  flops of the APB (the synchronizers and the record copy), whose tree lies
+  only in the APB's corner.
+- Clock: each new clock pin takes the nearest leaf that holds fewer than the
+  tree's 24 sinks and whose buffer lies within 40 um; the pins left over get
+  a leaf buffer of their own, of the nearest leaf's master and fed from that
+  leaf's parent. Two were added: ``eco_clkbuf_0`` for 22 ``pclk`` flops in
+  the APB corner and ``eco_clkbuf_1`` for the six spare flops of the
+  snapshot group.
+- Repairs: every start cell and every start net whose pins are unchanged is
+  held. Slew, load and fanout are repaired on the placement's estimate;
+  setup too, on the paths that end at new and changed registers only, with
+  a margin of 50 ps, since the estimate reads those paths better than the
+  routed wires do; hold with the flow's margin.
+- Routing: the route stage writes a scratch design in which every routed
+  net is held as special wiring, except the nets whose wires on M1 and M2
+  lie over a new cell's pins or obstructions. The router routes the new and
+  changed nets there and may move only those others; their wiring is then
+  spliced into the patched design (``scripts/eco_route.py``).
+- Finish: the routed design is timed on extracted wires. Each pass repairs
+  slew, load and fanout with the flow's margin on the nets that touch added
+  cells or miss a limit, and setup and hold on any path that misses, every
+  start cell held; a pass that changed something routes the changed nets
+  again in the same way, and the last of three passes may change nothing.
+  The first pass added 12 buffers and resized 2 new cells; the second
+  changed nothing. The finish then fills the rows, joins every cell to the
+  supplies and stops if any supply pin is left open.
+
 Cells and nets
 --------------
 
 ==============================================  ===========
 Change against the 1.0 database                 Count
 ==============================================  ===========
-Cells added                                     1,044
-of which cone gates and new flops               about 400
+Cells added                                     882
+of which cone gates and new flops               387
 of which spares and their tie cells             192
 of which beam ready input buffers               8
-of which repair and hold buffers                about 440
+of which clock leaf buffers                     2
+of which repair buffers                         293
 Cells removed (gates of the replaced cones)     131
 Start cells resized                             0
 Start cells moved                               0
-Nets routed again                               4,166
+Nets routed by the route stage                  2,122, then 61
 Router violations left                          0
+Nets new, removed or rerouted (sign-off count)  1,889
 ==============================================  ===========
+
+The last row counts as the sign-off command's ``nets_rerouted`` does, from
+the DEFs: 722 new nets, 131 nets of the swept cones, 387 nets whose
+pins changed and 649 nets whose pins are the same but whose wiring the
+router moved. The goal is 1,200, which the first three kinds alone exceed.
 
 The new flops joined 41 places in the top's scan chains of their clocks (the
 eight synchronizer pairs as pairs), each after a start flop on the same
@@ -69,24 +112,39 @@ end of the finish stage, worst slack over the paths named:
 =====================================  =========  ============  ============  ===========  ===========
 Paths                                  Corner     Setup before  Setup after   Hold before  Hold after
 =====================================  =========  ============  ============  ===========  ===========
-From ``beam*_ready``                   slow       +17.8         +15.9         +106.8       +58.4
-From ``beam*_ready``                   fast       +235.3        +234.1        +47.3        +17.4
-To ``u_apb.rdata_q*`` (APB read)       slow       +4,305.8      +4,285.6      +75.4        +85.5
-To ``u_apb.rdata_q*`` (APB read)       fast       +4,610.3      +4,608.2      +33.2        +38.3
-To ``u_apb.error_q``                   slow       +4,418.2      +4,313.3      +97.3        +163.2
-To ``u_tap.dr_shift*``                 fast       +19,750.9     +19,745.7     +22.3        +21.8
-Whole design, func and shift           slow/fast  +17.8         +15.9         +10.1        +8.0
+From ``beam*_ready``                   slow       +17.8         +12.8         +106.8       +61.6
+From ``beam*_ready``                   fast       +235.3        +199.7        +47.3        +21.0
+To ``u_apb.rdata_q*`` (APB read)       slow       +4,305.8      +4,276.2      +75.4        +69.5
+To ``u_apb.rdata_q*`` (APB read)       fast       +4,610.3      +4,592.3      +33.2        +30.3
+To ``u_apb.error_q``                   slow       +4,418.2      +4,298.7      +97.3        +109.7
+To ``u_tap.dr_shift*``                 fast       +19,750.9     +19,745.6     +22.3        +22.0
+Whole design, func and shift           slow/fast  +17.8         +12.8         +10.1        +8.3
 =====================================  =========  ============  ============  ===========  ===========
 
-All figures are in ps. The beam ready paths lost 1.9 ps at the slow corner,
-and the worst of them is still beam 4's (from ``beam4_ready`` to
-``u_beam4.skid_data[69]``). Hold from the beam ready inputs fell from +106.8
-to +58.4 ps at the slow corner, still far above the margin. The reports were
-not read to see which endpoint now sets it.
+All figures are in ps. The layout has no slew, load or fanout violation at
+the flow's extraction, and no router violation.
+
+The beam ready paths lost 5.0 ps at the slow corner, against the 1.9 ps of
+the first layout, and the worst of them is still beam 4's (from
+``beam4_ready`` to ``u_beam4.skid_data[69]``). It was read in detail on the
+layout of commit fa37acf, the same but for the finish stage's repairs,
+where it had lost 6.1 ps. Its data path is 1.2 ps slower, from the tap
+buffer's pin on the port net. The rest is the clock:
+the input delay counts from the register nearest the mean clock arrival,
+which came 7.5 ps later, and the capturing register's clock 2.7 ps later.
+Over all core clock registers the mean arrival rose 3.9 ps (480.9 to
+484.8 ps). The wires of the trunk nets on that path are where they were, but
+their load grew (``clkbuf_8_6_0_clk`` from 5.6 to 7.4 fF, ``clkbuf_9_8_0_clk``
+from 9.7 to 12.9 fF), most likely by new or moved wires beside them: held
+as special wiring, the trunks lose their double spacing to the router. A
+trial that kept that spacing by blockages left 4,515 router violations and
+is not in the flow. The loss is open (README, Open items).
 
 The pictures mark the added cells in red and the spares in blue over the
 start cells in grey, drawn by ``scripts/eco_picture.py`` from the finished
-DEF: the whole top, and the east column with the link registers.
+DEF: the whole top, the east column with the link registers (x 690 to 773.5
+um, y 100 to 180 um), and the APB corner with the new ``pclk`` flops and
+their leaf (x 0 to 120 um, y 0 to 40 um).
 
 .. image:: pss_top_eco_cells.png
    :alt: ECO cells over the whole top
@@ -94,38 +152,54 @@ DEF: the whole top, and the east column with the link registers.
 .. image:: pss_top_eco_links.png
    :alt: ECO cells in the east column beside the link registers
 
+.. image:: pss_top_eco_apb.png
+   :alt: ECO cells in the APB corner
+
 How the layout got there
 ------------------------
 
-The first complete layouts failed on the ECO's own hazards, each found in
-the reports and fixed at its cause:
+The first layout (commit e9be834) closed timing at the flow's extraction but
+failed the sign-off command's electrical and clock checks
+(``runs/top_eco_signoff.rst``), and missed the ECO's own goals with 1,044
+cells added and 7,252 nets changed by the command's count. Each cause was
+found in the reports and fixed there:
 
-- The router left 77 violations, all where new wires met old ones in the
-  crowded rows of the south edge (x 480 to 490 um). Taking up only the two
-  nets of each violation left 76. Routing every net with a pin within 3 um
-  of a violation afresh (2,841 to 3,023 nets) cleared them in one round.
-- The beam ready paths lost up to 66 ps. Each refusal gate loaded a copy of
-  the ready input that the 1.0 layout drives from a weak delay cell
-  (``HB3xp67``, ``HB2xp67``), and in the first run from the end nearest the
-  port pin, up to 100 um from the link register: 11 to 13 fF more on those
-  cells. Tapping the copy that feeds the link logic cut the loss to 1 to
-  15 ps (beam 3 and beam 4 worst, a gate pin and a short wire on a weak
-  cell). Each beam ready port now has a buffer of its own on the port net,
-  at its pin, so the start's input buffers carry no new load.
-- Hold missed by up to 384 ps on the new flops' scan inputs: a flop took the
-  clock leaf of the nearest flop of its unit, whose leaf buffer could lie far
-  away. New flops now take the leaf whose buffer is nearest, a scan
-  predecessor on the same leaf, and a hold repair on the extracted wires of
-  the finish stage mends what is left. The added clock loads took the last
-  1 ps of hold from two start scan paths in ``u_apb`` (shadow registers); the
-  same repair put a hold buffer in front of each.
-
-Open
-----
-
-- The ECO's own goals are missed on two figures, which sign-off reports:
-  1,044 cells added against 1,000, and 4,166 nets routed again against 1,200.
-  The repairs added about 440 buffers, many of them against slack that only
-  the placement estimate showed, and the rip-up around router violations
-  routes thousands of untouched nets again. Both are listed as pending.
-- The spares' inputs share one tie cell for each five spares.
+- The 24 new ``pclk`` flops had settled halfway to the link column, 400 um
+  from the APB corner where all of ``pclk``'s leaves lie, and all took the
+  nearest leaf, which then drove 48 pins at 1.1 ns of slew. They are now
+  placed among the APB's registers, and every new clock pin takes a leaf
+  with room or a new leaf buffer. Placing the snapshot's new core clock
+  flops the same way, among the snapshot's registers in the west, made the
+  refusal record's paths from the link column 700 um long and missed setup
+  by up to 463 ps in a trial; they stay where their anchors put them.
+- The setup repair on the placement's estimate added 313 buffers while its
+  worst end was a start path from a beam ready port, which reads 90 ps worse
+  there than on extracted wires. It now sees only the ends of new and
+  changed registers. Without a margin, the routed crossing from the refusal
+  registers to the live synchronizers missed its 909 ps bound by 113 ps in a
+  trial, and a repair on the routed wires could only resize; a margin of
+  150 ps took 333 buffers; 50 ps, with the finish stage's repair of what is
+  left, takes 294 repair cells in all.
+- The router of an incremental session rips up every untouched net near a
+  violation, and taking up all nets within 3 um of each violation cleared
+  them at the price of thousands of nets. The route stage now holds every
+  routed net as special wiring. Held wholesale, they shut 118 new pins in;
+  freeing the nets whose M1 or M2 wires lie within 0.05 um of a new cell's
+  pins or obstructions left them all reachable. Clock nets are freed only
+  where their wires lie on such a shape, since a moved clock wire moves the
+  arrival at every register behind it. Of the 33 clock nets that changed,
+  28 gained or lost pins (the leaves that new flops joined and the parents
+  of the new leaf buffers) and 5 leaf nets lie on new cells' shapes.
+- The scan enable copies that the new flops joined missed their slew limit
+  only on extracted wires. The finish stage now repairs slew, load and
+  fanout there too; its first pass met five such misses and mended them.
+  On the layout of commit fa37acf, whose finish repaired only what the
+  flow's extraction saw over the limit, the sign-off command's extraction
+  read two start flops' scan enable at 0.2511 and 0.2509 ns against 0.25
+  (``runs/top_eco_signoff.rst``); the repair with the flow's margin mends
+  such nets.
+- The spliced DEF carries no supply connection rules, and on that layout
+  the finish stage's fillers were joined to no supply (3,621,408 supply
+  pins on no net, by the command's grid check and by the finish stage's
+  own count on that database). The loaded database now gets the top grid's
+  rules, and the finish stage stops if a supply pin is open.

@@ -1,6 +1,109 @@
 Release 1.1: the sign-off command on the ECO
 ============================================
 
+The command ran whole on two layouts of the ECO, both in the working build:
+the first layout (commit e9be834), stopped before its end, and the second
+(commit fa37acf), with ``--record``. Parts of it then ran on the final
+layout (commit e717397), which differs from the second by the finish
+stage's repairs and its supply connections. The second and final layouts
+come first below.
+
+Second layout, whole run
+------------------------
+
+``signoff run signoff/pss_top_eco.toml -j 12 --record`` ran on the layout of
+commit fa37acf (``runs/top_eco.rst``) from 03:20 to 05:21, 2 h 1 min, beside
+other work. The verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pss_top_eco (not signed off): 26 passed; failed: grid, ir, electrical; open: goals; not applicable: antenna, rebuilt, faults, record
+
+============  ==========  ====================================================
+Check         Result      Note
+============  ==========  ====================================================
+lock, design  pass
+bench         pass        17 of 17
+coverage      pass        at the bars
+mutants       pass        at the bars, default draw
+equiv, rtl    pass        6 of 6 each
+gatesim       pass        24 of 24
+frozen        pass        5 of 5: 131 removals and 99 clock-tree changes
+                          allowed by except
+placement     pass        4 of 4
+drc           pass        3 of 3, on the run's draw of windows
+lvs           pass        7 of 7
+grid          fail        6 of 7: 3,621,408 supply pins on no net
+parasitics    pass
+electrical    fail        33 of 37: two scan enable pins at 0.2511 and
+                          0.2509 ns against 0.25 ns
+slack         pass        87 of 87, every mode and corner: setup +9.9 ps,
+                          hold +7.8 ps
+clocks        pass        44 of 44
+crossings     pass        20 of 20
+power         pass        5 of 5: 320.84 mW (MBIST workload)
+ir            error       589 new cells' supply pins on no net
+routing       pass        6 of 6
+levels        pass        the lane's whole run
+goals         open        8 of 9: nets rerouted 1,886 against 1,200 (pending)
+record        n/a         20 figures written to ``runs/signoff.csv``
+============  ==========  ====================================================
+
+The clock checks that failed on the first layout pass: no leaf drives more
+than 24 pins, and clock slew meets 60 ps at TT on every pin. The three
+failures had two causes, both fixed in the flow since:
+
+- The route stage splices its result into a DEF, and a DEF carries no
+  supply connection rules. The finish stage's ``global_connect`` therefore
+  joined none of the new fillers and cells to a supply: grid found
+  3,621,408 supply pins on no net, and ir could not count the current of
+  589 new cells. The finish stage's own count on that database, written
+  since, gives the same 3,621,408. Commit fda7e0b gives the loaded database
+  the top grid's rules and makes the finish stage stop on any open supply
+  pin.
+- Two start flops' scan enable, on a copy that new flops had joined, read
+  0.2511 and 0.2509 ns at the command's extraction, where the flow's
+  extraction read them within 0.25 ns and its finish repaired only what
+  was over the limit. Commits 55aef4d to e717397 repair slew, load and
+  fanout with the flow's margin in every finish pass.
+
+Final layout, parts of the run
+------------------------------
+
+On the final layout (commit e717397), built in a fresh clone of the same
+commit with the lane and the 1.0 top built there from an empty folder,
+``--only`` runs gave:
+
+============  ==========  ====================================================
+Check         Result      Note
+============  ==========  ====================================================
+structure     pass        7 of 7
+frozen        pass        5 of 5
+grid          pass        7 of 7: every supply pin on its net
+power         pass        5 of 5: 320.8 mW on the MBIST workload
+ir            pass        2 of 2: VDD 1.567%, VSS 1.485% (at most 1.8%)
+slack         pass        87 of 87: setup +10.4 ps (func, SS), hold
+                          +7.8 ps (FF)
+electrical    fail        33 of 37: the same two scan enable pins, 0.2511
+                          and 0.2509 ns
+clocks        not read    still running when this record was written
+goals         not read    still running when this record was written
+============  ==========  ====================================================
+
+The commands were ``--only structure,grid,electrical,clocks,slack,frozen,goals``
+(``-j 4``) and ``--only power,ir`` (``-j 8``), each into its own ``--out``.
+The grid and IR failures are gone. The scan enable pins are not: the net
+that drives them (``net57183``, 18 loads, one of them a new flop) is driven
+by a repair buffer of the 1.0 top (``max_cap57183``, ``BUFx2``), which the
+ECO holds, and the finish stage's slew repair leaves a net with a held
+driver as it is. The flow's extraction reads the pin under its margin, so
+nothing flagged it. The new flops must join scan enable copies with slew to
+spare; that is open, and stands in ``signoff/pending``. The IR drop and
+power are those of 1.0 within 0.01 points (1.565% and 1.483%, 320.7 mW).
+
+First layout, stopped run
+-------------------------
+
 ``signoff run signoff/pss_top_eco.toml -j 12 --record`` ran whole on the
 ECO's layout of commit e9be834 (``runs/top_eco.rst``), in the working build,
 where the lane and the 1.0 top were those of the release 1.0 run. It started
@@ -45,7 +148,7 @@ gatesim       fail        22 of 24: the same ``resets`` case
 
 
 Bench, coverage, mutants and gate simulation
---------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run's copy of the patched bench had a ``resets`` case that expected the
 live bits of LINKS two ``pclk`` edges too early after an APB reset, as the
@@ -66,7 +169,7 @@ mutants could not run on a failing bench. With the corrected bench,
 coverage and mutants at their bars).
 
 Electrical
-----------
+~~~~~~~~~~
 
 .. code-block:: text
 
@@ -92,7 +195,7 @@ The next attempt groups the new flops of a unit onto a few new leaves placed
 among them and fed from a trunk net near them.
 
 Goals
------
+~~~~~
 
 The goals check did not report. By the flow's own count the ECO added 1,044
 cells against the goal of 1,000 (about 440 of them repair and hold buffers
