@@ -330,7 +330,9 @@ findings R9 to R13.
        IDCODE from the package.
      - ``make test-sim-mbist`` (the other release's package fails with an
        IDCODE miss) and ``make test-handoff`` (a 1.0 IDCODE against the 1.1
-       interface description fails).
+       interface description fails). On 1.1's final layout the block BIST
+       reads IDCODE 0x2505_3001 and ``make handoff`` hands off the TAP table
+       of the patched RTL.
    * - E3
      - serious
      - New loads on ``beamK_ready`` and an ECO placer without regions can
@@ -369,7 +371,8 @@ findings R9 to R13.
      - Every handed-off Liberty carries the outline as its area.
      - ``make handoff`` compares each Liberty's area with its LEF's size;
        ``make test-handoff`` (a Liberty with the cells' area fails). Both
-       passed on 1.0's layout; not yet run on 1.1's.
+       passed on 1.0's layout and on 1.1's final layout (15 Liberty files
+       within 0.01 um2 of their abstract's outline).
    * - R10
      - moderate
      - The block's timing model covered mode func only, so the chip had no
@@ -377,7 +380,8 @@ findings R9 to R13.
      - A model for every mode and corner, each compared with the block's
        timing in that mode at every port.
      - ``make handoff-models``: 12 models within 2 ps of the netlist on
-       1.0's layout; not yet run on 1.1's.
+       1.0's layout, and on 1.1's final layout (largest difference 0.74 ps,
+       at ``rst_n`` in shift at the typical corner).
    * - R11
      - moderate
      - Neither level carried spare cells, so any change after tapeout needs

@@ -101,6 +101,20 @@ nothing flagged it. The new flops must join scan enable copies with slew to
 spare; that is open, and stands in ``signoff/pending``. The IR drop and
 power are those of 1.0 within 0.01 points (1.565% and 1.483%, 320.7 mW).
 
+``make handoff HANDOFF_TOP_SIGNOFF=eco-final-part`` then wrote every view
+of the final layout from that partial run's parasitics, in the same clone,
+and checked it: 28 passed, 0 failed.
+
+.. code-block:: text
+
+   handoff_lef: PASS build/handoff/pss_top.lef
+   handoff_model: PASS pss_top shift typical: model less netlist slack, input setup 268 ports, largest -0.74 ps (rst_n), ...
+   handoff_model: PASS 15 Liberty files give the outline of their abstract within 0.01 um2
+   handoff_sdc: PASS pss_top func slow: setup WNS 10.258 / 10.258 ps, hold WNS 25.703 / 25.703 ps, 29261 endpoints and 2872 port paths within 0.0001 ps
+   handoff_sdc: PASS pss_top func fast: setup WNS 208.891 / 208.892 ps, hold WNS 7.833 / 7.833 ps, 29261 endpoints and 2872 port paths within 0.0020 ps
+   handoff_scan: PASS 88 chains: 72 through the lanes (407 to 408 flops), 16 in the top (375 to 399 flops), ...
+   handoff_tap: PASS 7 rows of a 4-bit instruction register agree with the document, ...
+
 First layout, stopped run
 -------------------------
 
