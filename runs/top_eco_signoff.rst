@@ -103,7 +103,8 @@ power are those of 1.0 within 0.01 points (1.565% and 1.483%, 320.7 mW).
 
 ``make handoff HANDOFF_TOP_SIGNOFF=eco-final-part`` then wrote every view
 of the final layout from that partial run's parasitics, in the same clone,
-and checked it: 28 passed, 0 failed.
+and checked it: every view's check passed (excerpt below), and the 28
+bad-input tests of those checks passed.
 
 .. code-block:: text
 
