@@ -86,8 +86,10 @@ slack         pass        87 of 87: setup +10.4 ps (func, SS), hold
                           +7.8 ps (FF)
 electrical    fail        33 of 37: the same two scan enable pins, 0.2511
                           and 0.2509 ns
-clocks        not read    still running when this record was written
-goals         not read    still running when this record was written
+clocks        pass        44 of 44
+goals         fail        nets rerouted 1,889 against 1,200 (pending); the
+                          figures of checks left out by ``--only`` were
+                          missing, as in any partial run
 ============  ==========  ====================================================
 
 The commands were ``--only structure,grid,electrical,clocks,slack,frozen,goals``
