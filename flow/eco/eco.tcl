@@ -123,6 +123,40 @@ proc find_cell {name} {
   return $inst
 }
 
+# Slew of every scan enable copy at the start, the worst at any of its loads, in ps
+# A new flop joins a copy with room under the limit: the command's extraction read 0.2511 ns against 0.25 on a
+# copy that a held repair buffer of the 1.0 top drives with 18 loads, once a new flop had joined it, and the
+# finish stage's repair leaves a held driver as it is. Both of the flow's modes hold scan_en by case analysis,
+# under which every buffer of the enable tree has no slew at its output and its loads see only their wire's
+# (117 ps on that pin), so the slews are read with scan_en free and the case analysis is put back after.
+free_scan_enable 1
+set enable_slews [dict create]
+foreach copy [buffered_copies [[$block findBTerm scan_en] getNet]] {
+  set worst ""
+  foreach term [$copy getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {![string is double -strict $slew]} {
+        error "eco: no slew at [get_full_name $pin] on scan enable copy [$copy getName]"
+      }
+      if {$worst eq "" || $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: scan enable copy [$copy getName] has no load"
+  }
+  dict set enable_slews [$copy getName] $worst
+}
+puts [format "eco: %d scan enable copies at the start, worst slew %.1f ps" [dict size $enable_slews] \
+  [tcl::mathfunc::max {*}[dict values $enable_slews]]]
+free_scan_enable 0
+
 # Read the edits
 set edits [open $edits_file]
 set new_cells {}
@@ -395,22 +429,32 @@ proc spread_beside {} {
 }
 spread_beside
 
+# Distance from a place to a copy of a signal, by the copy's nearest pin
+proc copy_distance {copy spot} {
+  set places [list [net_place $copy]]
+  foreach term [$copy getITerms] {
+    lappend places [centre [$term getInst]]
+  }
+  set best ""
+  foreach place $places {
+    lassign $place x y
+    set distance [expr {abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1])}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
 # Nearest copy of a buffered signal to a place, by the nearest pin on each copy
 proc nearest_copy {net spot} {
   set best ""
   set best_distance 0
   foreach copy [buffered_copies $net] {
-    set places [list [net_place $copy]]
-    foreach term [$copy getITerms] {
-      lappend places [centre [$term getInst]]
-    }
-    foreach place $places {
-      lassign $place x y
-      set distance [expr {abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1])}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $copy
-        set best_distance $distance
-      }
+    set distance [copy_distance $copy $spot]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
     }
   }
   return $best
@@ -686,10 +730,40 @@ foreach connection $connections {
   $term connect $net
 }
 
-# Join the new flops to the scan enable, on the copy nearest to each
+# Join the new flops to the scan enable, each on the nearest copy with room under the slew limit
+# A copy qualifies while its start slew is at most 200 ps (four fifths of the limit) and it has taken at most
+# four new flops; a flop with no such copy within 100 um of its nearest copy stops the stage.
 set enable_net [[$block findBTerm scan_en] getNet]
+set enable_joins [dict create]
 foreach {name master} $new_flops {
-  [[find_cell $name] findITerm SE] connect [nearest_copy $enable_net [dict get $place $name]]
+  set spot [dict get $place $name]
+  set nearest [nearest_copy $enable_net $spot]
+  set nearest_distance [copy_distance $nearest $spot]
+  set best ""
+  foreach copy [buffered_copies $enable_net] {
+    set copy_name [$copy getName]
+    if {![dict exists $enable_slews $copy_name] || [dict get $enable_slews $copy_name] > 200.0} {
+      continue
+    }
+    if {[dict exists $enable_joins $copy_name] && [dict get $enable_joins $copy_name] >= 4} {
+      continue
+    }
+    set distance [copy_distance $copy $spot]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > $nearest_distance + 100 * $dbu} {
+    error "eco: no scan enable copy with slew room within 100 um of the nearest to $name"
+  }
+  dict incr enable_joins [$best getName]
+  [[find_cell $name] findITerm SE] connect $best
+  if {$best ne $nearest} {
+    puts [format "eco: %s joins scan enable copy %s (%.1f ps at the start, %.1f um) in place of %s (%.1f ps)" \
+      $name [$best getName] [dict get $enable_slews [$best getName]] [expr {double($best_distance) / $dbu}] \
+      [$nearest getName] [dict get $enable_slews [$nearest getName]]]
+  }
 }
 
 # Sweep the cells that only fed the replaced cones

@@ -215,6 +215,51 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
 }
 report_clock_skew > $reports/finish_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/finish_checks.txt
+
+# Read the scan enable's slews with scan_en free
+# Both modes hold scan_en by case analysis, under which the enable tree's buffers have no output slew, so the
+# repairs above never see it. The copies that new cells joined must meet the limit with scan_en switching.
+free_scan_enable 1
+set enable_over 0
+set enable_report [open $reports/finish_scan_enable.txt w]
+foreach net [$block getNets] {
+  set joined 0
+  foreach term [$net getITerms] {
+    if {[dict exists $added [[$term getInst] getName]] && [[$term getMTerm] getName] eq "SE"} {
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    continue
+  }
+  set worst ""
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {![string is double -strict $slew]} {
+        error "finish: no slew at [get_full_name $pin]"
+      }
+      if {$worst eq "" || $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  puts $enable_report [format "%s\t%.1f" [$net getName] $worst]
+  if {$worst > 250.0} {
+    incr enable_over
+  }
+}
+close $enable_report
+free_scan_enable 0
+if {$enable_over} {
+  error "finish: $enable_over scan enable copies that new flops joined read over 250 ps with scan_en free"
+}
+puts "finish: every scan enable copy that new flops joined reads 250 ps or less with scan_en free"
 stage_figures finish
 
 source flow/common/save.tcl

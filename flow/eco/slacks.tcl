@@ -36,3 +36,18 @@ proc path_slacks {label} {
   }
   close $out
 }
+
+# Free or hold scan_en by the case analysis of each mode
+# Under case analysis the scan enable tree's buffers have no output slew, so its slews are read with it free.
+proc free_scan_enable {free} {
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    if {$free} {
+      unset_case_analysis [get_ports scan_en]
+    } else {
+      set_case_analysis $value [get_ports scan_en]
+    }
+  }
+  set_mode func
+  set_scene func_slow
+}
