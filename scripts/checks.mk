@@ -105,7 +105,9 @@ check-targets:
 	  $(CHECK_ROUTED) $(CHECK_REPORTS)
 
 # Show that each check fails on a bad input
-# These tests plant their faults in the 1.0 layouts at either release, so they take the 1.0 top's report too.
+# The scan, reset and flat timing tests plant their faults in the 1.0 layouts at either release. The layout
+# target test plants its own in the top of the release under check and takes that top's sign-off report, since
+# a run of release 1.1 writes no report of the 1.0 top.
 test-checks: THREADS = $(CHECK_THREADS)
 test-checks: $(CHECK_CELLS)/cells.stamp $(KIT)/macro_libs.stamp
 	SIMULATOR='$(CHECK_SIMULATOR)' CHECK_CELLS=$(CHECK_CELLS) bash tests/test_sim_scan_shift.sh
@@ -113,4 +115,4 @@ test-checks: $(CHECK_CELLS)/cells.stamp $(KIT)/macro_libs.stamp
 	TIMER='$(CHECK_TIMER)' ESTIMATOR='$(call route,tests/cases/flat_estimate.tcl,%LOG%)' \
 	  FLAT_SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' bash tests/test_flat_timing.sh
 	TARGETS_LEFS='$(LEFS) $(TOP_LANE_LEF)' TARGETS_LANE_REPORT=$(FLAT_LANE)/report.json \
-	  TARGETS_TOP_REPORT=$(BUILD)/signoff/pss_top/report.json bash tests/test_check_targets.sh
+	  TARGETS_TOP=$(CHECK_TOP).def TARGETS_TOP_REPORT=$(CHECK_TOP_SIGNOFF)/report.json bash tests/test_check_targets.sh

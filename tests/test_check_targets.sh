@@ -9,7 +9,7 @@ lane_stage=${CHECK_LANE_STAGE:-place}
 top_stage=${CHECK_TOP_STAGE:-place}
 floorplan=build/pss_lane/floorplan/pss_lane.def
 lane=build/pss_lane/$lane_stage/pss_lane.def
-top=build/pss_top/$top_stage/pss_top.def
+top=${TARGETS_TOP:-build/pss_top/$top_stage/pss_top.def}
 
 lane_report=${TARGETS_LANE_REPORT:-}
 top_report=${TARGETS_TOP_REPORT:-}
