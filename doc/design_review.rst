@@ -400,7 +400,9 @@ findings R9 to R13.
        ``runs/signoff.csv`` now holds. The final layout differs from it
        only in the finish stage's repair (12 buffers and 2 resized cells in
        place of 13 and 2) and in its supply connections. The 1.0 rows stand
-       as the release run of 1.0 recorded them.
+       as the release run of 1.0 recorded them. The layout of commit
+       f344a47, which joins new flops to other scan enable copies, adds 898
+       cells, and its run with ``--record`` has not been made: open.
    * - R13
      - moderate
      - The command's DRC deck and its mutants were judged on one draw only:

@@ -25,10 +25,12 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 `clean_signoff_2`_     top    lane            sign-off, pass   +16.0     0        +9.9     0         0      5,459.1
 `top_eco`_             top    lane            ECO, finish      +12.8     0        +8.3     0         0      5,549.1
 `top_eco_signoff`_     top    lane            sign-off, fail   +9.9      0        +7.8     0         0      5,549.2
+`clean_signoff_3`_     top    lane            sign-off, open   +10.4     0        +7.8      0         0      5,549.1
 `lane_first_route`_    lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
 `lane_port_buffers`_   lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
 `lane_signoff`_        lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
 `clean_signoff_2`_     lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
+`clean_signoff_3`_     lane   n/a             sign-off, pass   +41.8     0        +8.7     0         0      3,427.5
 =====================  =====  ==============  ===============  ========  =======  =======  ========  =====  =========
 
 .. _top_stub_route: top_stub_route.rst
@@ -45,6 +47,7 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 .. _clean_signoff_2: clean_signoff_2.rst
 .. _top_eco: top_eco.rst
 .. _top_eco_signoff: top_eco_signoff.rst
+.. _clean_signoff_3: clean_signoff_3.rst
 .. _lane_first_route: lane_first_route.rst
 .. _lane_port_buffers: lane_port_buffers.rst
 .. _lane_signoff: lane_signoff.rst
@@ -61,6 +64,11 @@ extraction (its final layout, commit e717397), and ``top_eco_signoff`` the
 sign-off command's whole runs on its first layout and its second (commit
 fa37acf, whose figures the row gives), in the working build, and its partial
 runs on the final layout.
+
+``clean_signoff_3`` is the first run of release 1.1 from a clean checkout
+(commit 3ef7f24): the lane passed, the ECO was open on electrical and on the
+rerouted-nets goal. Its lane row takes the lane's worst register setup slack
+from the flow's own extraction.
 
 Six records stand outside the table: ``drc_seeds.rst`` (the DRC deck and
 the mutants on other draws), ``first_synthesis.rst`` (cell counts

@@ -8,6 +8,55 @@ layout (commit e717397), which differs from the second by the finish
 stage's repairs and its supply connections. The second and final layouts
 come first below.
 
+Scan enable fix
+---------------
+
+The first release run from a clean checkout (``runs/clean_signoff_3.rst``)
+rebuilt the final layout of commit e717397 exactly and failed electrical on
+the same two pins. The flow's timer was then read on that layout at
+``u_mbist.record_q[83]/SE``:
+
+=====================================================  ==============
+Reading                                                Slew, worst
+=====================================================  ==============
+Flow, own extraction, ``scan_en`` under case analysis  117 ps
+Flow, the command's parasitics, under case analysis    113 ps
+Flow, own extraction, ``scan_en`` free                 265 ps
+The command's electrical check                         251 ps
+=====================================================  ==============
+
+Both of the flow's modes hold ``scan_en`` by case analysis (0 in func, 1 in
+shift). Under it every buffer of the enable tree reads no slew at its
+output, and each load sees only the ramp of its own wire, so no slew
+repair of any stage has seen the enable tree. Commit f344a47 reads every
+enable copy's slew at the start with ``scan_en`` free (404 copies, the
+worst 265.0 ps), joins each new flop to the nearest copy that reads 200 ps
+or less and has taken at most four new flops (28 of 49 flops went to a
+copy other than the nearest, none further than 4.5 um), and fails the
+finish stage if any copy that new flops joined reads over 250 ps with
+``scan_en`` free.
+
+The rebuilt layout, in the working build from the 1.0 top of the clean
+run:
+
+=========================  =====================  =====================
+Figure                     Layout of e717397      Layout of f344a47
+=========================  =====================  =====================
+Cells added                882                    898
+Cells removed              131                    131
+Cells moved, resized       0, 0                   0, 0
+Setup, flow's extraction   +12.8 ps               +13.8 ps
+Hold, flow's extraction    +8.3 ps                +8.1 ps
+Worst joined enable copy   265 ps (scan_en free)  146.8 ps
+=========================  =====================  =====================
+
+``signoff run signoff/pss_top_eco.toml --only
+electrical,frozen,slack,clocks,goals,structure -j 10`` on it gave structure
+(7 of 7) and frozen (5 of 5, the same 131 removals and 99 clock-tree
+changes under except) as passed; electrical, slack, clocks and goals had
+not reported when this record was written, so electrical stays open in
+``signoff/pending``.
+
 Second layout, whole run
 ------------------------
 
