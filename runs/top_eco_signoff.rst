@@ -52,10 +52,22 @@ Worst joined enable copy   265 ps (scan_en free)  146.8 ps
 
 ``signoff run signoff/pss_top_eco.toml --only
 electrical,frozen,slack,clocks,goals,structure -j 10`` on it gave structure
-(7 of 7) and frozen (5 of 5, the same 131 removals and 99 clock-tree
-changes under except) as passed; electrical, slack, clocks and goals had
-not reported when this record was written, so electrical stays open in
-``signoff/pending``.
+(7 of 7), frozen (5 of 5, the same 131 removals and 99 clock-tree changes
+under except) and slack (87 of 87) as passed. Electrical still failed, on
+another pin:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst u_mbist.bist_clear$_SDFF_PP0_/SE 0.2565 ns (at most 0.25)
+
+Its scan enable net has the same pins in all three layouts (1.0, e717397
+and f344a47) and no new flop joined it, so the finish stage's check, which
+reads only the copies that new flops joined, did not read it. A copy
+upstream of it in the enable tree may have taken new flops, or its wire was
+routed again beside new cells; neither was traced. The check must read
+every enable copy below a joined one, and the join must leave room there
+too. Electrical stays open in ``signoff/pending``; clocks and goals had not
+reported when this record was written.
 
 Second layout, whole run
 ------------------------
