@@ -59,36 +59,6 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The nets that carry one signal: a net and every net that buffers on it drive, port nets last
-proc buffered_copies {net} {
-  set copies [list $net]
-  for {set index 0} {$index < [llength $copies]} {incr index} {
-    foreach term [[lindex $copies $index] getITerms] {
-      if {![$term isInputSignal]} {
-        continue
-      }
-      set inst [$term getInst]
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && [lsearch -exact $copies $output] < 0} {
-        lappend copies $output
-      }
-    }
-  }
-  set inside {}
-  foreach copy $copies {
-    if {[llength [$copy getBTerms]] == 0} {
-      lappend inside $copy
-    }
-  }
-  if {[llength $inside]} {
-    return $inside
-  }
-  return $copies
-}
-
 # Place of a net: its driver, or else its first pin
 proc net_place {net} {
   set driver [$net getFirstOutput]
@@ -130,29 +100,7 @@ proc find_cell {name} {
 # under which every buffer of the enable tree has no slew at its output and its loads see only their wire's
 # (117 ps on that pin), so the slews are read with scan_en free and the case analysis is put back after.
 free_scan_enable 1
-set enable_slews [dict create]
-foreach copy [buffered_copies [[$block findBTerm scan_en] getNet]] {
-  set worst ""
-  foreach term [$copy getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-    foreach property {slew_max_rise slew_max_fall} {
-      set slew [get_property $pin $property]
-      if {![string is double -strict $slew]} {
-        error "eco: no slew at [get_full_name $pin] on scan enable copy [$copy getName]"
-      }
-      if {$worst eq "" || $slew > $worst} {
-        set worst $slew
-      }
-    }
-  }
-  if {$worst eq ""} {
-    error "eco: scan enable copy [$copy getName] has no load"
-  }
-  dict set enable_slews [$copy getName] $worst
-}
+set enable_slews [enable_slews]
 puts [format "eco: %d scan enable copies at the start, worst slew %.1f ps" [dict size $enable_slews] \
   [tcl::mathfunc::max {*}[dict values $enable_slews]]]
 free_scan_enable 0

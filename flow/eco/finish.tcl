@@ -31,6 +31,29 @@ puts [format "finish: pass %d: setup %.1f ps, hold %.1f ps and %d limit violatio
   $pass $setup_worst $hold_worst $limits]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/finish_check_$pass.txt
 
+# Read every scan enable copy with scan_en free
+# Both modes hold scan_en by case analysis, under which the enable tree's buffers have no output slew, so the
+# limit check above never sees it. The command's extraction read 0.2565 ns at u_mbist.bist_clear's enable, on
+# a copy that no new flop joined: its wire was routed again, and the copy above it took new loads. Every copy
+# that reads over 250 ps is repaired with the nets that miss a limit; the flow's extraction read the worst
+# copies of the 1.0 top 3 to 6% above the command's.
+free_scan_enable 1
+set enable_now [enable_slews]
+free_scan_enable 0
+set enable_over {}
+set enable_report [open $reports/finish_scan_enable_$pass.txt w]
+foreach copy [lsort [dict keys $enable_now]] {
+  set slew [dict get $enable_now $copy]
+  puts $enable_report [format "%s\t%.1f" $copy $slew]
+  if {$slew > 250.0} {
+    lappend enable_over $copy
+  }
+}
+close $enable_report
+puts [format "finish: pass %d: %d scan enable copies, worst %.1f ps with scan_en free, %d over 250 ps" $pass \
+  [dict size $enable_now] [tcl::mathfunc::max {*}[dict values $enable_now]] [llength $enable_over]]
+incr limits [llength $enable_over]
+
 # Repair the new cells alone, every start cell held, and for the slew repair every net held that has no pin on an
 # added cell and meets its limits
 # A new flop's scan or reset input can miss hold once its real wires are known, and the new flops' clock pins
@@ -67,6 +90,9 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
+foreach copy $enable_over {
+  dict set missing $copy 1
+}
 if {[dict size $missing] == 0 && $limits > 0} {
   error "finish: $limits limit violations, but no pin of them read from $reports/finish_check_$pass.txt"
 }
@@ -91,7 +117,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+free_scan_enable 1
 repair_design -slew_margin $slew_margin
+free_scan_enable 0
 # The timing repairs may buffer any net on a path that misses: a start scan path's hold can miss by the new
 # clock loads, and only a buffer on its start net mends it.
 foreach net $held_nets {
@@ -216,50 +244,25 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
 report_clock_skew > $reports/finish_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/finish_checks.txt
 
-# Read the scan enable's slews with scan_en free
-# Both modes hold scan_en by case analysis, under which the enable tree's buffers have no output slew, so the
-# repairs above never see it. The copies that new cells joined must meet the limit with scan_en switching.
+# Read every scan enable copy's slew with scan_en free, on the final wires
 free_scan_enable 1
+set enable_final [enable_slews]
+free_scan_enable 0
 set enable_over 0
 set enable_report [open $reports/finish_scan_enable.txt w]
-foreach net [$block getNets] {
-  set joined 0
-  foreach term [$net getITerms] {
-    if {[dict exists $added [[$term getInst] getName]] && [[$term getMTerm] getName] eq "SE"} {
-      set joined 1
-      break
-    }
-  }
-  if {!$joined} {
-    continue
-  }
-  set worst ""
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-    foreach property {slew_max_rise slew_max_fall} {
-      set slew [get_property $pin $property]
-      if {![string is double -strict $slew]} {
-        error "finish: no slew at [get_full_name $pin]"
-      }
-      if {$worst eq "" || $slew > $worst} {
-        set worst $slew
-      }
-    }
-  }
-  puts $enable_report [format "%s\t%.1f" [$net getName] $worst]
-  if {$worst > 250.0} {
+foreach copy [lsort [dict keys $enable_final]] {
+  set slew [dict get $enable_final $copy]
+  puts $enable_report [format "%s\t%.1f" $copy $slew]
+  if {$slew > 250.0} {
     incr enable_over
   }
 }
 close $enable_report
-free_scan_enable 0
 if {$enable_over} {
-  error "finish: $enable_over scan enable copies that new flops joined read over 250 ps with scan_en free"
+  error "finish: $enable_over scan enable copies read over 250 ps with scan_en free"
 }
-puts "finish: every scan enable copy that new flops joined reads 250 ps or less with scan_en free"
+puts [format "finish: all %d scan enable copies read 250 ps or less with scan_en free, the worst %.1f ps" \
+  [dict size $enable_final] [tcl::mathfunc::max {*}[dict values $enable_final]]]
 stage_figures finish
 
 source flow/common/save.tcl

@@ -51,3 +51,63 @@ proc free_scan_enable {free} {
   set_mode func
   set_scene func_slow
 }
+
+# The nets that carry one signal: a net and every net that buffers on it drive, port nets last
+proc buffered_copies {net} {
+  set copies [list $net]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach term [[lindex $copies $index] getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [lsearch -exact $copies $output] < 0} {
+        lappend copies $output
+      }
+    }
+  }
+  set inside {}
+  foreach copy $copies {
+    if {[llength [$copy getBTerms]] == 0} {
+      lappend inside $copy
+    }
+  }
+  if {[llength $inside]} {
+    return $inside
+  }
+  return $copies
+}
+
+# Worst slew at the loads of every scan enable copy, in ps, by the copy's net name
+# Read with scan_en free (free_scan_enable 1); a load with no slew stops the stage.
+proc enable_slews {} {
+  set block [ord::get_db_block]
+  set slews [dict create]
+  foreach copy [buffered_copies [[$block findBTerm scan_en] getNet]] {
+    set worst ""
+    foreach term [$copy getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {![string is double -strict $slew]} {
+          error "eco: no slew at [get_full_name $pin] on scan enable copy [$copy getName]"
+        }
+        if {$worst eq "" || $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    if {$worst eq ""} {
+      error "eco: scan enable copy [$copy getName] has no load"
+    }
+    dict set slews [$copy getName] $worst
+  }
+  return $slews
+}
