@@ -63,7 +63,8 @@ constraints of mode func.
 extraction (its final layout, commit e717397), and ``top_eco_signoff`` the
 sign-off command's whole runs on its first layout and its second (commit
 fa37acf, whose figures the row gives), in the working build, and its partial
-runs on the final layout.
+runs on later layouts, the last on that of commit abcab91, which passes
+electrical.
 
 ``clean_signoff_3`` is the first run of release 1.1 from a clean checkout
 (commit 3ef7f24): the lane passed, the ECO was open on electrical and on the

@@ -69,6 +69,52 @@ every enable copy below a joined one, and the join must leave room there
 too. Electrical stays open in ``signoff/pending``; clocks and goals had not
 reported when this record was written.
 
+The enable tree was then read on the 1.0 top and on that layout, copy by
+copy, with ``scan_en`` free. The copy that drives ``u_mbist.bist_clear``
+alone (``net63001``, a single load at the end of a long wire) read
+257.6 ps on the 1.0 top and 275.2 ps on the ECO: its wire was routed again
+beside new cells and came 4.6 um longer, and the copy above it took new
+loads. Four copies read over 250 ps on the ECO's layout, and three of them
+already did on the 1.0 top, which the command passes at up to 0.25 ns. The
+flow's extraction reads these copies 3 to 6% above the command's.
+
+Commit abcab91 reads every copy in each finish pass with ``scan_en`` free,
+frees each one over 250 ps for the slew repair, runs that repair with
+``scan_en`` free, and fails the finish stage if any copy reads over 250 ps
+at the end. The first pass buffered the four copies (15 buffers, one new
+cell resized), and every one of the 409 copies then read 233.6 ps or less.
+
+=========================  =====================  =====================
+Figure                     Layout of f344a47      Layout of abcab91
+=========================  =====================  =====================
+Cells added                898                    902
+Cells removed              131                    131
+Cells moved, resized       0, 0                   0, 0
+Setup, flow's extraction   +13.8 ps               +13.8 ps
+Hold, flow's extraction    +8.1 ps                +8.1 ps
+Worst enable copy (flow)   275.2 ps               233.6 ps
+=========================  =====================  =====================
+
+``signoff run signoff/pss_top_eco.toml --only
+electrical,slack,structure,frozen,goals -j 6`` on it:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 124 s
+   PASS  frozen       5 of 5 items passed, 461 s
+   FAIL  electrical   37 of 38 items passed, 3540 s
+           fail pending/*: nothing fails under the pending row pss_top_eco:electrical: remove the row
+   PASS  slack        87 of 87 items passed, 3542 s
+           fail nets_rerouted: 1911 (at most 1200)
+   figures: period_ns=0.909 setup_slack_ns=0.009256 hold_slack_ns=0.007542
+
+Every slew, load and fanout item passed in every mode and corner, the
+worst slew being 0.2288 ns (``max_cap57117/A``, slow corner), so the
+electrical row left ``signoff/pending``. The goal on rerouted nets read
+1,911 (1,889 before) and stays open. The goals check also reported the
+bench and area figures as not measured, since the run left those checks
+out.
+
 Second layout, whole run
 ------------------------
 
