@@ -9,6 +9,13 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 # Synthesis: $(1) result folder; settings come from SYNTH_* in the environment
 synthesize = gatesyn --run-record $(1)/synth_run.json tools/synth.tcl 2>&1 | tee $(1)/synth.log
 
+# Synthesis of a small combinational module by flags, for area with no clock: $(1) module file, $(2) its top,
+# $(3) netlist written, $(4) libraries, $(5) cells not to use
+# Each cell keeps its polarity as the block's synthesis does; the run record and log lie beside the netlist.
+synthesize_logic = rm -f $(3) && gatesyn --run-record $(basename $(3))_run.json --top $(2) \
+  $(foreach lib,$(4),--lib $(lib)) $(foreach cell,$(5),--dont-use "$(cell)") --same-polarity --goal area \
+  --effort high -o $(3) $(1) 2>&1 | tee $(basename $(3)).log && test -s $(3)
+
 # Equivalence reference from the RTL: $(1) top, $(2) output, $(3) sources, $(4) ports left out, $(5) libraries
 equiv_reference = gatesyn ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach port,$(4),--remove-port $(port)) \
   -o $(2) $(3)
