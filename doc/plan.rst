@@ -746,17 +746,27 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
    lane pins, and lists the registers that are new (49) or whose cone changed
    (19: APB read data bits 15:0, the APB error flag, and TAP data register
    bits 28 and 29, which capture the new IDCODE).
-3. ``scripts/eco_patch.py`` lists the gates of those cones in the 1.1
-   netlist, down to registers, ports, lane pins and the reset bypasses, which
-   the layout rebuilt and which are referred to by their synthesized net.
+3. ``scripts/eco_patch.py`` lists the gates of the new registers' cones in
+   the 1.1 netlist, down to registers, ports, lane pins and the reset
+   bypasses, which the layout rebuilt and which are referred to by their
+   synthesized net. A changed register keeps its old cone and is patched as
+   D = old D XOR delta: the script writes old D XOR new D of the changed
+   registers over the cones' leaves as one module, synthesis makes it small
+   (``synthesize_logic`` in ``tools/tools.mk``, 31 gates for all 19), and the
+   script checks by random simulation that old D XOR delta is the new cone
+   on every changed register before it writes the edits. The old D net is
+   referred to as the net on the register's D pin at the start
+   (``dnet:``); the 1.0 sign-off proved its function equal to the RTL.
 4. The layout script removes the fillers, locks every start cell, creates the
-   cones' gates and the new flops as scan flops, connects each leaf to the
-   nearest buffered copy of its signal, and sweeps the old gates that fed
-   only the changed registers. Each beam ready input gets a buffer of its
-   own on the port net at its pin, so that the start's input buffers, which
-   carry the top's worst setup paths, get no new load. Each new cell starts
-   at the mean place of the cells that it connects, and each
-   ``link_refused`` flop beside its link's ``main_valid`` register.
+   cones' gates, the patches' gates and the new flops as scan flops,
+   connects each leaf to the nearest buffered copy of its signal, and puts
+   each patch gate beside the registers that it serves. No old gate is
+   removed: the old cones stay, read by the XOR gates, and the sweep of
+   gates that no longer drive a load finds none. Each beam ready input gets
+   a buffer of its own on the port net at its pin, so that the start's input
+   buffers, which carry the top's worst setup paths, get no new load. Each
+   other new cell starts at the mean place of the cells that it connects,
+   and each ``link_refused`` flop beside its link's ``main_valid`` register.
 5. Each new flop takes the clock leaf whose buffer is nearest, and joins a
    scan chain of its clock after a start flop on the same leaf whose
    successor has the same clock, a synchronizer's two stages together.

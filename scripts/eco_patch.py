@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Write the edits that bring the changed registers' fan-in cones of a new netlist into a routed database."""
+"""Write the edits that bring a new netlist's changes into a routed database.
+
+An added register comes with a copy of its fan-in cone from the new netlist. A changed register keeps its old
+cone and is patched as D = old D XOR delta, where delta = f_new XOR f_old over the same leaves (registers by
+name, ports, lane pins, constants). The two cones are written out as one small module (--write-delta), which
+synthesis makes small; the edits then bring in its gates and one XOR gate a register, each beside the register
+that it serves, after a check by random simulation that old D XOR delta is the new cone's function.
+"""
 
 import argparse
 import re
@@ -7,10 +14,114 @@ import sys
 
 import eco_cones
 
+DELTA_TOP = "eco_delta"
+XOR_CELL = "XOR2x1_ASAP7_75t_L"
+
 
 def db_name(name):
     """Instance names as the database holds them, with the brackets of a register's name escaped."""
     return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def identifier(prefix, name, taken):
+    """A plain Verilog name for a net or leaf, unique among those taken."""
+    base = prefix + re.sub(r"[^A-Za-z0-9_]", "_", name)
+    word = base
+    count = 1
+    while word in taken:
+        word = f"{base}_{count}"
+        count += 1
+    taken.add(word)
+    return word
+
+
+def verilog_function(text, names):
+    """A Liberty function as a Verilog expression over the given names for its pins."""
+    text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    return re.sub(r"\b([A-Za-z_]\w*)\b", lambda found: names[found.group(1)], text)
+
+
+def leaf_key(cones, net):
+    """The key under which eco_cones gives a leaf net its random value, or None for a gate's output."""
+    if net not in cones.driver:
+        if net not in cones.ports:
+            sys.exit(f"eco_patch: net {net} has no driver and is no port")
+        return "port:" + net
+    name, pin = cones.driver[net]
+    cell = cones.instances[name][0]
+    if eco_cones.is_register(cell) or cell.startswith("pss_lane") or cell.startswith("ICG"):
+        return f"leaf:{name}/{pin}"
+    return None
+
+
+def delta_module(changed, old_instances, old_cones, instances, new_cones, functions):
+    """Verilog text of a module whose outputs are old D XOR new D of each changed register, over the leaves.
+
+    Returns the text, the leaf key of each input and the output's name for each register."""
+    taken = set()
+    inputs = {}
+    body = []
+
+    def emit(cones, prefix, start, done):
+        stack = [cones.resolve(start)]
+        while stack:
+            net = stack.pop()
+            if net in done:
+                continue
+            constant = re.match(r"^\d+'([bh])([0-9a-fA-F]+)$", net)
+            if constant:
+                done[net] = "1'b1" if int(constant.group(2), 16 if constant.group(1) == "h" else 2) else "1'b0"
+                continue
+            key = leaf_key(cones, net)
+            if key:
+                if key not in inputs:
+                    inputs[key] = None
+                done[net] = key
+                continue
+            name, pin = cones.driver[net]
+            cell, pins = cones.instances[name]
+            operands = {p: cones.resolve(n) for p, n in pins.items() if not eco_cones.is_output(cones.outputs, cell, p)}
+            waiting = [n for n in operands.values() if n not in done]
+            if waiting:
+                stack.append(net)
+                stack.extend(waiting)
+                continue
+            if (cell, pin) not in functions:
+                sys.exit(f"eco_patch: no function for {cell}/{pin}")
+            wire = identifier(prefix, net, taken)
+            body.append((wire, functions[(cell, pin)], {p: done[n] for p, n in operands.items()}))
+            done[net] = wire
+        return done[cones.resolve(start)]
+
+    old_done = {}
+    new_done = {}
+    outputs = {}
+    terms = {}
+    for name in changed:
+        terms[name] = (emit(old_cones, "old_", old_instances[name][1]["D"], old_done),
+                       emit(new_cones, "new_", instances[name][1]["D"], new_done))
+    # Inputs are named after their leaves, in a stable order
+    for key in sorted(inputs):
+        inputs[key] = identifier("in_", key.split(":", 1)[1], taken)
+    for name in changed:
+        outputs[name] = identifier("delta_", name, taken)
+
+    def word(term):
+        return inputs.get(term, term)
+
+    lines = [f"// Old D XOR new D of the {len(changed)} changed registers, written by scripts/eco_patch.py",
+             f"module {DELTA_TOP}("]
+    ports = list(inputs.values()) + list(outputs.values())
+    lines.append(",\n".join(f"  {port}" for port in ports) + ");")
+    lines += [f"  input {port};" for port in inputs.values()]
+    lines += [f"  output {port};" for port in outputs.values()]
+    for wire, function, operands in body:
+        lines.append(f"  wire {wire} = {verilog_function(function, {p: word(t) for p, t in operands.items()})};")
+    for name in changed:
+        old_term, new_term = terms[name]
+        lines.append(f"  assign {outputs[name]} = {word(old_term)} ^ {word(new_term)};  // {name}")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n", {port: key for key, port in inputs.items()}, outputs
 
 
 def main():
@@ -21,11 +132,17 @@ def main():
     parser.add_argument("--cones", required=True, help="the register list that eco_cones.py wrote")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--clock", action="append", default=[], help="clock port")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--delta-module", required=True,
+                        help="the module of old D XOR new D of the changed registers, written or read back")
+    parser.add_argument("--write-delta", action="store_true", help="write the module for synthesis, and stop")
+    parser.add_argument("--delta-netlist", help="the module as synthesis built it")
+    parser.add_argument("--check-width", type=int, default=1 << 18, help="random patterns of the patch's check")
+    parser.add_argument("--check-seed", type=int, default=2)
+    parser.add_argument("--out", help="the edits")
     args = parser.parse_args()
 
     liberty = eco_cones.liberty_outputs(args.lib)
-    outputs = liberty[0]
+    outputs, functions = liberty
     instances, aliases, ports = eco_cones.read_netlist(args.netlist, args.top)
     new_values = eco_cones.Cones(instances, aliases, ports, liberty, 1024, 1)
     old_instances, old_aliases, old_ports = eco_cones.read_netlist(args.old, args.top)
@@ -55,6 +172,24 @@ def main():
     for name in added + changed:
         if name not in instances:
             sys.exit(f"eco_patch: register {name} is not in {args.netlist}")
+    for name in changed:
+        if name not in old_instances or "D" not in old_instances[name][1] or "D" not in instances[name][1]:
+            sys.exit(f"eco_patch: changed register {name} has no D pin in both netlists")
+
+    # The module of old D XOR new D over the leaves, for synthesis to make small
+    module, module_inputs, module_outputs = delta_module(changed, old_instances, old_values, instances, new_values,
+                                                         functions)
+    if args.write_delta:
+        with open(args.delta_module, "w") as handle:
+            handle.write(module)
+        print(f"eco_patch: the delta of {len(changed)} changed registers over {len(module_inputs)} leaves, "
+              f"written to {args.delta_module}")
+        return
+    if not args.delta_netlist or not args.out:
+        sys.exit("eco_patch: --delta-netlist and --out are needed unless --write-delta is given")
+    with open(args.delta_module) as handle:
+        if handle.read() != module:
+            sys.exit(f"eco_patch: {args.delta_module} is not the module of these netlists; write it again")
 
     # Name each net that the edits create
     new_nets = {}
@@ -100,6 +235,17 @@ def main():
     gates = []
     gate_set = set()
 
+    def register_reference(name, pin):
+        """A register's or lane's output pin, which an added register gives as a new net."""
+        cell, pins = instances[name]
+        if name in kinds and kinds[name] == "added":
+            return new_net(resolve(pins[pin]))
+        if eco_cones.is_register(cell):
+            return f"flop:{db_name(name)}/{pin}"
+        if cell.startswith("pss_lane"):
+            return f"macro:{name}/{pin}"
+        sys.exit(f"eco_patch: a cone reaches the clock gate {name}")
+
     def reference(net):
         net = resolve(net)
         constant = re.match(r"^\d+'[bh]([01])$", net)
@@ -111,14 +257,8 @@ def main():
             sys.exit(f"eco_patch: net {net} has no driver and is no port")
         name, pin = driver[net]
         cell, _ = instances[name]
-        if name in kinds and kinds[name] == "added":
-            return new_net(net)
-        if eco_cones.is_register(cell):
-            return f"flop:{db_name(name)}/{pin}"
-        if cell.startswith("pss_lane"):
-            return f"macro:{name}/{pin}"
-        if cell.startswith("ICG"):
-            sys.exit(f"eco_patch: a cone reaches the clock gate {name}")
+        if (name in kinds and kinds[name] == "added") or eco_cones.is_register(cell) or cell.startswith(("pss_lane", "ICG")):
+            return register_reference(name, pin)
         source = reset_source(name)
         if source:
             return source
@@ -130,14 +270,11 @@ def main():
     for name in added:
         cell, pins = instances[name]
         lines.append(f"flop\t{db_name(name)}\t{cell}")
-    for name in added + changed:
+    for name in added:
         cell, pins = instances[name]
         for pin, net in sorted(pins.items()):
             if eco_cones.is_output(outputs, cell, pin):
-                if name in kinds and kinds[name] == "added":
-                    lines.append(f"pin\t{db_name(name)}\t{pin}\t{new_net(resolve(net))}")
-                continue
-            if name in kinds and kinds[name] == "changed" and pin != "D":
+                lines.append(f"pin\t{db_name(name)}\t{pin}\t{new_net(resolve(net))}")
                 continue
             if pin == "CLK":
                 clock = resolve(net)
@@ -147,7 +284,7 @@ def main():
                 continue
             lines.append(f"pin\t{db_name(name)}\t{pin}\t{reference(net)}")
 
-    # Copy every gate of the cones, each once
+    # Copy every gate of the added registers' cones, each once
     done = 0
     while done < len(gates):
         name = gates[done]
@@ -160,13 +297,122 @@ def main():
             else:
                 lines.append(f"pin\teco_{name.strip('_')}\t{pin}\t{reference(net)}")
 
-    # Gates first, then flops, then the pins
+    # The delta as synthesis built it, its inputs taken for the leaves that they stand for
+    delta_instances, delta_aliases, delta_ports = eco_cones.read_netlist(args.delta_netlist, DELTA_TOP)
+    delta_values = eco_cones.Cones(delta_instances, delta_aliases, delta_ports, liberty, 1, 1)
+    for port in delta_ports:
+        if port not in module_inputs and port not in module_outputs.values():
+            sys.exit(f"eco_patch: {args.delta_netlist} has a port {port} that the module lacks")
+
+    def leaf_reference(key):
+        kind, what = key.split(":", 1)
+        if kind == "port":
+            return "port:" + what
+        name, pin = what.rsplit("/", 1)
+        if name not in instances:
+            sys.exit(f"eco_patch: the delta reads {name}, which the new netlist lacks")
+        return register_reference(name, pin)
+
+    delta_gates = []
+    delta_names = {}
+
+    def delta_reference(net):
+        """The reference of a net of the delta, which brings in the gates behind it; buffers are left out."""
+        net = delta_values.resolve(net)
+        constant = re.match(r"^\d+'[bh]([01])$", net)
+        if constant:
+            return "tie:" + constant.group(1)
+        if net in module_inputs:
+            return leaf_reference(module_inputs[net])
+        if net not in delta_values.driver:
+            sys.exit(f"eco_patch: net {net} of the delta has no driver")
+        name, pin = delta_values.driver[net]
+        cell, pins = delta_instances[name]
+        if functions.get((cell, pin)) == "A":
+            return delta_reference(pins["A"])
+        if name not in delta_names:
+            delta_names[name] = f"eco_delta_{len(delta_names)}"
+            delta_gates.append(name)
+        return new_net("delta:" + net)
+
+    # Each changed register reads old D XOR delta; each gate is placed beside the registers that it serves
+    served = {}
+    xor_lines = []
+    for index, name in enumerate(changed):
+        xor = f"eco_xor_{index}"
+        first = len(delta_gates)
+        term = delta_reference(module_outputs[name])
+        xor_lines += [f"gate\t{xor}\t{XOR_CELL}", f"pin\t{xor}\tA\tdnet:{db_name(name)}", f"pin\t{xor}\tB\t{term}",
+                      f"pin\t{xor}\tY\t{new_net('xor:' + name)}", f"pin\t{db_name(name)}\tD\t{new_net('xor:' + name)}"]
+        served.setdefault(xor, []).append(name)
+    done = 0
+    while done < len(delta_gates):
+        gate = delta_gates[done]
+        done += 1
+        cell, pins = delta_instances[gate]
+        xor_lines.append(f"gate\t{delta_names[gate]}\t{cell}")
+        for pin, net in sorted(pins.items()):
+            if eco_cones.is_output(outputs, cell, pin):
+                xor_lines.append(f"pin\t{delta_names[gate]}\t{pin}\t{new_net('delta:' + delta_values.resolve(net))}")
+            else:
+                xor_lines.append(f"pin\t{delta_names[gate]}\t{pin}\t{delta_reference(net)}")
+
+    def fan_in(net, seen):
+        net = delta_values.resolve(net)
+        if net in module_inputs or net not in delta_values.driver:
+            return seen
+        name, pin = delta_values.driver[net]
+        if name in seen:
+            return seen
+        if name in delta_names:
+            seen.add(name)
+        cell, pins = delta_instances[name]
+        for pin, operand in pins.items():
+            if not eco_cones.is_output(outputs, cell, pin):
+                fan_in(operand, seen)
+        return seen
+
+    cone_sizes = {}
+    for name in changed:
+        cone = fan_in(module_outputs[name], set())
+        cone_sizes[name] = len(cone)
+        for gate in cone:
+            served.setdefault(delta_names[gate], []).append(name)
+    lines += xor_lines
+
+    # Check the patch by random simulation: old D XOR delta must be the new cone on every changed register
+    # The same seed gives a leaf the same values in every netlist, so the delta's inputs take their leaves' values.
+    check_new = eco_cones.Cones(instances, aliases, ports, liberty, args.check_width, args.check_seed)
+    check_old = eco_cones.Cones(old_instances, old_aliases, old_ports, liberty, args.check_width, args.check_seed)
+    check_delta = eco_cones.Cones(delta_instances, delta_aliases, delta_ports, liberty, args.check_width,
+                                  args.check_seed)
+    for port, key in module_inputs.items():
+        check_delta.memo[port] = check_new.leaf(key)
+        check_delta.support[port] = frozenset([key])
+    failed = []
+    for name in changed:
+        old_d = check_old.value(old_instances[name][1]["D"])
+        new_d = check_new.value(instances[name][1]["D"])
+        delta = check_delta.value(module_outputs[name])
+        differ = bin((old_d ^ delta) ^ new_d).count("1")
+        active = bin(delta).count("1")
+        print(f"eco_patch: {name}: delta of {cone_sizes[name]} gates, 1 in {active} of {args.check_width} patterns, "
+              f"old D XOR delta differs from the new cone in {differ}")
+        if differ or not active:
+            failed.append(name)
+    if failed:
+        sys.exit(f"eco_patch: the patch is wrong or unchecked on {len(failed)} registers: {', '.join(failed)}")
+
+    # Gates first, then flops, then the pins and the places
     ordered = [line for line in lines if line.startswith(("gate", "flop"))]
     ordered += [line for line in lines if line.startswith("pin")]
     ordered += [f"changed\t{db_name(name)}" for name in changed]
+    for cell, names in served.items():
+        ordered += [f"beside\t{cell}\t{db_name(name)}" for name in names]
     with open(args.out, "w") as handle:
         handle.write("\n".join(ordered) + "\n")
-    print(f"eco_patch: {len(added)} added and {len(changed)} changed registers, {len(gates)} gates, "
+    print(f"eco_patch: {len(added)} added registers with {len(gates)} cone gates; {len(changed)} changed registers "
+          f"patched by {len(changed)} XOR gates and a delta of {len(delta_gates)} gates; "
           f"{len(new_nets)} new nets, written to {args.out}")
 
 

@@ -34,18 +34,29 @@ $(TOP_ECO)/synth.stamp: $(ECO)/patch.stamp $(TOP_LANE_VIEWS_STAMP) FORCE
 	     SYNTH_OUT=$(TOP_ECO)/synth THREADS=$(THREADS) \
 	     $(call synthesize,$(TOP_ECO)/synth)'
 
-# Registers whose fan-in cone differs from the frozen top's, and the edits that bring those cones in
+# Registers whose fan-in cone differs from the frozen top's, and the edits that bring the change in
+# An added register comes with a copy of its cone. A changed register keeps its old cone and is patched as
+# D = old D XOR delta: eco_patch.py writes old D XOR new D over the cones' leaves as a module, synthesis makes it
+# small, and eco_patch.py checks the patch by random simulation and writes the edits.
 ECO_LIBS = $(SLOW_LIBS) $(TOP_LANE_LIB)
 ECO_CLOCKS := clk pclk tck
+ECO_DELTA := $(TOP_ECO)/delta
+eco_patch_args = --netlist $(TOP_ECO)/synth/pss_top.v --old $(TOP)/synth/pss_top.v --top pss_top \
+  --cones $(TOP_ECO)/cones.tsv $(foreach lib,$(ECO_LIBS),--lib $(lib)) $(foreach clock,$(ECO_CLOCKS),--clock $(clock)) \
+  --delta-module $(ECO_DELTA)/eco_delta.v
 .PHONY: top-eco-edits
 top-eco-edits: $(TOP_ECO)/edits.stamp
 $(TOP_ECO)/edits.stamp: $(TOP_ECO)/synth.stamp $(TOP)/synth.stamp FORCE
+	@mkdir -p $(ECO_DELTA)
 	@$(STAMP) $@ --inputs $(TOP)/synth/pss_top.v $(TOP_ECO)/synth/pss_top.v scripts/eco_cones.py scripts/eco_patch.py \
-	  $(ECO_LIBS) --vars "$(ECO_CLOCKS)" --outputs $(TOP_ECO)/cones.tsv $(TOP_ECO)/edits.tsv \
-	  -- '$(PYTHON) scripts/eco_cones.py --old $(TOP)/synth/pss_top.v --new $(TOP_ECO)/synth/pss_top.v --top pss_top \
+	  $(ECO_LIBS) --vars "$(ECO_CLOCKS) $(top_DONT_USE) $(SYNTH_VERSION)" \
+	  --outputs $(TOP_ECO)/cones.tsv $(TOP_ECO)/edits.tsv $(ECO_DELTA)/eco_delta_gates.v \
+	  -- 'rm -f $(TOP_ECO)/edits.tsv && \
+	     $(PYTHON) scripts/eco_cones.py --old $(TOP)/synth/pss_top.v --new $(TOP_ECO)/synth/pss_top.v --top pss_top \
 	       $(foreach lib,$(ECO_LIBS),--lib $(lib)) --out $(TOP_ECO)/cones.tsv | tee $(TOP_ECO)/cones.log && \
-	     $(PYTHON) scripts/eco_patch.py --netlist $(TOP_ECO)/synth/pss_top.v --old $(TOP)/synth/pss_top.v --top pss_top --cones $(TOP_ECO)/cones.tsv \
-	       $(foreach lib,$(ECO_LIBS),--lib $(lib)) $(foreach clock,$(ECO_CLOCKS),--clock $(clock)) \
+	     $(PYTHON) scripts/eco_patch.py $(eco_patch_args) --write-delta | tee -a $(TOP_ECO)/cones.log && \
+	     $(call synthesize_logic,$(ECO_DELTA)/eco_delta.v,eco_delta,$(ECO_DELTA)/eco_delta_gates.v,$(SLOW_LIBS),$(top_DONT_USE)) && \
+	     $(PYTHON) scripts/eco_patch.py $(eco_patch_args) --delta-netlist $(ECO_DELTA)/eco_delta_gates.v \
 	       --out $(TOP_ECO)/edits.tsv | tee -a $(TOP_ECO)/cones.log'
 
 # Apply the edits to the routed 1.0 top, place and route the new cells

@@ -111,6 +111,7 @@ set new_cells {}
 set new_flops {}
 set changed {}
 set connections {}
+set beside [dict create]
 while {[gets $edits line] >= 0} {
   set fields [split $line \t]
   switch [lindex $fields 0] {
@@ -125,6 +126,9 @@ while {[gets $edits line] >= 0} {
     }
     changed {
       lappend changed [lindex $fields 1]
+    }
+    beside {
+      dict lappend beside [lindex $fields 1] [lindex $fields 2]
     }
     default {
       error "eco: unknown edit '$line'"
@@ -194,6 +198,14 @@ proc existing_net {reference} {
       }
       return [$port getNet]
     }
+    dnet {
+      # The net on a changed register's D pin at the start, which its patch reads
+      set term [find_pin [find_cell $what] D]
+      if {[$term getNet] eq "NULL"} {
+        error "eco: $what has no D net at the start"
+      }
+      return [$term getNet]
+    }
     net {
       # A net of the synthesized netlist, taken ahead of any port buffer that it ends in
       set net [$block findNet $what]
@@ -241,7 +253,7 @@ set existing [dict create]
 foreach connection $connections {
   lassign $connection name pin reference
   set kind [lindex [split $reference :] 0]
-  if {$kind in {flop macro port net}} {
+  if {$kind in {flop macro port net dnet}} {
     set net [existing_net $reference]
     dict set existing $reference $net
     if {$kind eq "port"} {
@@ -307,6 +319,22 @@ foreach name $created {
     dict set explicit $name [centre $register]
   }
 }
+
+# Put each gate of a changed register's patch beside the registers that it serves
+# The patch (old D XOR delta) reads the old D net at the register and leaves that serve only the delta logic, so
+# its gates belong at the register, not between their anchors.
+dict for {name registers} $beside {
+  set x 0.0
+  set y 0.0
+  foreach register $registers {
+    lassign [centre [find_cell $register]] cx cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
+  }
+  find_cell $name
+  dict set explicit $name [list [expr {int($x / [llength $registers])}] [expr {int($y / [llength $registers])}]]
+}
+puts "eco: [dict size $beside] gates of the changed registers' patches placed beside their registers"
 
 # Spread the new cells between their anchors, as springs would
 set place [dict create]
@@ -635,13 +663,19 @@ if {$moved_flops} {
 }
 
 # Note each changed register's old D net before its new cone takes the pin
+# A register patched in place (old D XOR delta) keeps its old cone, which the patch reads.
 set old_inputs {}
+set patched {}
 foreach name $changed {
   set net [[[find_cell $name] findITerm D] getNet]
   if {$net eq "NULL"} {
     error "eco: $name has no D net at the start"
   }
-  lappend old_inputs [$net getName]
+  if {[dict exists $existing dnet:$name]} {
+    lappend patched [$net getName]
+  } else {
+    lappend old_inputs [$net getName]
+  }
 }
 
 # Connect the new cells
@@ -668,6 +702,8 @@ foreach connection $connections {
     incr tie_count
   } elseif {[dict exists $taps $reference]} {
     set net [dict get $taps $reference]
+  } elseif {$kind eq "dnet"} {
+    set net [dict get $existing $reference]
   } else {
     set net [nearest_copy [dict get $existing $reference] [dict get $place $name]]
   }
@@ -715,8 +751,10 @@ foreach {name master} $new_flops {
 }
 
 # Sweep the cells that only fed the replaced cones
-# A changed register's D now comes from its new cone, so every gate that no longer drives a load goes, and then
-# the gates that fed only those.
+# A changed register whose D came from a copy of its new cone leaves its old gates without a load, so every gate
+# that no longer drives a load goes, and then the gates that fed only those. A register patched in place (old D
+# XOR delta) keeps its old cone, whose net the patch reads: nothing of it may go, and the stage stops if that net
+# has lost its load.
 proc sweep {net} {
   global block swept
   set driver [$net getFirstOutput]
@@ -752,7 +790,13 @@ foreach net_name $old_inputs {
     sweep $old
   }
 }
-puts "eco: [llength $swept] cells of the replaced cones swept"
+foreach net_name $patched {
+  set old [$block findNet $net_name]
+  if {$old eq "NULL" || [llength [lsearch -all -inline [lmap term [$old getITerms] {$term isInputSignal}] 1]] == 0} {
+    error "eco: the old D net $net_name of a register patched in place has no load left"
+  }
+}
+puts "eco: [llength $patched] changed registers patched in place, [llength $swept] cells of replaced cones swept"
 set swept_file [open $reports/swept.txt w]
 puts $swept_file [join [lsort $swept] \n]
 close $swept_file
