@@ -600,6 +600,11 @@ proc hang_clock_pins {} {
 # the core clock, whose leaves lie in every channel, stay where their springs put them, even over a lane, which
 # is 108 um high: placed among the snapshot's registers, the refusal record's paths from the link column missed
 # setup by up to 450 ps in a trial. The other new cells then settle again between their anchors.
+# A flop of a unit and clock whose far flops were gathered so follows them once the others have settled, if it
+# is then beyond the reach within which a pin takes a leaf. With the changed registers patched in place, the
+# eight links_record flops settled at x 152 um, 80 um from the nearest pclk leaf, and got a pclk leaf buffer of
+# their own in the snapshot's channel; the core clock net beside them (clknet_11_2__f_clk, routed again for the
+# spare group's leaf) took 36 ps more to clkbuf_leaf_29_clk, and a start scan path missed hold by 0.5 ps.
 set flop_clocks [dict create]
 foreach connection $connections {
   lassign $connection name pin reference
@@ -608,22 +613,24 @@ foreach connection $connections {
   }
 }
 set leaf_reach_far [expr {150 * $dbu}]
+set leaf_reach [expr {40 * $dbu}]
 set unit_spots [dict create]
 set moved_flops 0
+proc near_leaf {clock spot reach} {
+  global leaves
+  foreach leaf [dict get $leaves $clock] {
+    if {[distance [lindex $leaf 1] $spot] <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach {name master} $new_flops {
   if {[dict exists $explicit $name] || ![regexp {^([^.]+)\.} $name -> unit]} {
     continue
   }
   set clock [dict get $flop_clocks $name]
-  set spot [dict get $place $name]
-  set near 0
-  foreach leaf [dict get $leaves $clock] {
-    if {[distance [lindex $leaf 1] $spot] <= $leaf_reach_far} {
-      set near 1
-      break
-    }
-  }
-  if {$near} {
+  if {[near_leaf $clock [dict get $place $name] $leaf_reach_far]} {
     continue
   }
   if {![dict exists $unit_spots $unit/$clock]} {
@@ -660,6 +667,23 @@ dict for {key spot} $unit_spots {
 }
 if {$moved_flops} {
   spread_beside
+  set followers 0
+  foreach {name master} $new_flops {
+    if {[dict exists $explicit $name] || ![regexp {^([^.]+)\.} $name -> unit]} {
+      continue
+    }
+    set clock [dict get $flop_clocks $name]
+    if {![dict exists $unit_spots $unit/$clock] || [near_leaf $clock [dict get $place $name] $leaf_reach]} {
+      continue
+    }
+    dict set explicit $name [dict get $unit_spots $unit/$clock]
+    dict set place $name [dict get $unit_spots $unit/$clock]
+    incr followers
+    puts "eco: $name is [expr {$leaf_reach / $dbu}] um or more from every leaf of $clock and follows its unit's far flops"
+  }
+  if {$followers} {
+    spread_beside
+  }
 }
 
 # Note each changed register's old D net before its new cone takes the pin
