@@ -236,22 +236,8 @@ to_ns = "peak_to_ns"
 start = "build/pss_top/finish/pss_top.def"
 keep = ["pins", "outline", "placement", "clock_tree"]
 except = ["link_refused*", "u_snapshot.links_window*", "u_snapshot.frame_ended*", "u_snapshot.status_links*",
-  "u_apb.links_record*", "u_apb.g_live*", "spare_*", "eco_clkbuf_*", "_22803_", "_22809_", "_22810_", "_22821_", "_22822_",
-  "_22827_", "_22828_", "_22829_", "_22831_", "_22834_", "_22835_", "_22837_", "_22838_", "_22839_", "_22840_",
-  "_22844_", "_22845_", "_22848_", "_22852_", "_22854_", "_22855_", "_22856_", "_22857_", "_22858_", "_22859_",
-  "_22862_", "_22863_", "_22864_", "_22865_", "_22866_", "_22867_", "_22868_", "_22869_", "_22870_", "_22871_",
-  "_22872_", "_22873_", "_22874_", "_22875_", "_22876_", "_22877_", "_22878_", "_22879_", "_22880_", "_22881_",
-  "_22882_", "_22883_", "_22884_", "_22885_", "_22886_", "_22887_", "_22888_", "_22889_", "_22890_", "_22891_",
-  "_22892_", "_22893_", "_22894_", "_22895_", "_22896_", "_22897_", "_22898_", "_22899_", "_22900_", "_22901_",
-  "_22902_", "_22903_", "_22904_", "_22907_", "_22908_", "_22920_", "_22921_", "_22922_", "_22923_", "_22924_",
-  "_22925_", "_22926_", "_22927_", "_22928_", "_22929_", "_22930_", "_22931_", "_22932_", "_22933_", "_22934_",
-  "_22935_", "_22936_", "_22937_", "_22938_", "_22939_", "_22940_", "_22941_", "_22942_", "_22943_", "_22944_",
-  "_22945_", "_22946_", "_22947_", "_22948_", "_22949_", "_22950_", "_22951_", "_22952_", "_25306_", "_25307_",
-  "_25308_", "_25309_", "_25310_", "_25311_", "_25312_", "_25313_", "_25314_", "_25315_", "_25316_", "_25317_",
-  "_25318_", "_25319_", "_25320_", "_26740_", "_26741_", "_26742_", "_26743_", "_26745_", "_36468_",
-  "fanout62607", "rebuffer63011", "rebuffer63012", "rebuffer63013", "rebuffer63014", "rebuffer63015",
-  "rebuffer63017"]
-reason = "the link refusal record adds 49 flops to the clock trees (link_refused, links_window, frame_ended, status_links, links_record and the live synchronizers), the spare groups add flops on core clock leaves, new leaf buffers (eco_clkbuf) take the new flops where no leaf nearby has room under the cluster size, and the replaced cones of the APB read data, the APB error flag and TAP data register bits 28 and 29 leave their old gates"
+  "u_apb.links_record*", "u_apb.g_live*", "spare_*", "eco_clkbuf_*"]
+reason = "the link refusal record adds 49 flops to the clock trees (link_refused, links_window, frame_ended, status_links, links_record and the live synchronizers), the spare groups add flops on core clock leaves, and new leaf buffers (eco_clkbuf) take the new flops where no leaf nearby has room under the cluster size; the changed registers (APB read data, the APB error flag and TAP data register bits 28 and 29) are patched in place as old D XOR delta, so no start cell is removed"
 
 # The ECO's own targets, on the frozen figures: the change stays of its planned size and moves nothing
 [[goal]]
