@@ -203,3 +203,127 @@ found in the reports and fixed there:
   pins on no net, by the command's grid check and by the finish stage's
   own count on that database). The loaded database now gets the top grid's
   rules, and the finish stage stops if a supply pin is open.
+
+The changed registers patched in place
+--------------------------------------
+
+From commit 86061ba the ECO no longer copies the 19 changed registers'
+cones (225 gates, whose 131 old gates were then swept). Each changed
+register is patched as D = old D XOR delta, where old D is the net on its
+D pin in the routed 1.0 database and delta = f_new XOR f_old over the same
+leaves (registers by name, ports, lane pins, constants).
+``scripts/eco_patch.py`` writes old D XOR new D of the 19 registers over
+their 225 leaves as one module (``build/pss_top_eco/delta/eco_delta.v``),
+``synthesize_logic`` (``tools/tools.mk``: gatesyn by flags, the slow
+LVT and SLVT libraries, the top's cells not to use, ``--same-polarity``,
+goal area) makes it 32 cells, of which one buffer is left out, and the
+script checks on 2^18 random patterns (seed 2) that old D XOR delta equals
+the new cone on every changed register, stopping if not or if a delta is
+never 1. A delta gate with one cell swapped made it stop on the register
+that the gate serves.
+
+========================  ==============  ===============================
+Registers                 Delta gates     Patterns where delta is 1
+========================  ==============  ===============================
+``u_apb.error_q``         9               14 of 262,144
+``u_apb.rdata_q[k]``      11 each, 12     4 to 18 of 262,144
+                          for bit 4
+``u_tap.dr_shift[28]``,   4 (shared)      1,012 of 262,144
+``[29]``
+All 19, shared gates      31, and 19 XOR
+once                      gates
+========================  ==============  ===============================
+
+The APB deltas share the LINKS decode (the address, ``apb_enable``, and the
+reset bypass's leaves ``test_mode``, ``presetn`` and
+``u_rst_apb.stage2``), and each read data bit adds one NOR gate on its
+record or live bit. On 65,536 random patterns the D nets of the 19
+registers in the 1.0 finish netlist (``build/pss_top/finish/pss_top.v``)
+have the functions of the 1.0 synthesized cones over the same leaves, as
+the patch assumes (a check made by hand for this record, not in the flow).
+
+The edits refer to the old D net as ``dnet:REG`` and list each patch gate
+``beside`` the registers that it serves; ``flow/eco/eco.tcl`` places it at
+their mean centre, and the sweep finds nothing (``swept.txt`` is empty).
+The added registers' cones are copied as before (140 gates). With the
+patch gates at their registers, the eight ``links_record`` flops settled
+at x 152 um, 80 um from the nearest ``pclk`` leaf, and took a ``pclk``
+leaf buffer of their own beside the core clock net
+``clknet_11_2__f_clk``, which the route stage moved: its delay to
+``clkbuf_leaf_29_clk`` rose by 36 ps, a start scan path
+(``u_snapshot.dy[12]`` to ``u_snapshot.dy[29]/SI``) missed hold by
+0.5 ps at the finish, whose hold repair inserted 1,784 buffers, and the
+finish stopped on 43 nets that a repair of its last pass had unwired
+(RCX-0577). Commit 74c6abb makes a flop that is then beyond a leaf's
+40 um reach follow its unit's far flops of its clock, which puts the
+``links_record`` flops in the APB corner as before.
+
+The layout of commit 74c6abb (``make top-eco-layout THREADS=8`` and
+``make top-eco THREADS=8``, the flow's extraction; the command's figures
+from ``signoff run signoff/pss_top_eco.toml --only frozen,goals``):
+
+==============================================  ===========  ===========
+Change against the 1.0 database                 abcab91      74c6abb
+==============================================  ===========  ===========
+Cells added                                     902          750
+of which new flops                              49           49
+of which copied cone gates (added and changed   357          138
+registers', after the repairs' rebuilds)
+of which patch gates (delta and XOR)            0            50
+of which spares and their ties                  192          192
+of which beam ready taps, clock leaf buffers    10           10
+of which repair buffers                         294          311
+Cells removed                                   131          0
+Cells resized, moved                            0, 0         0, 0
+Nets to route after the ECO stage               1,115        749
+Nets routed by the route stage                  2,149        1,749
+Finish passes                                   15, 2, 0     17, 1, 0
+                                                cells        cells
+Nets rerouted (the command's count)             1,911        1,390
+of which new                                    742          590
+of which removed                                131          0
+of which pins changed                           396          178
+of which wiring moved                           642          622
+==============================================  ===========  ===========
+
+The command's count of 1,390 still misses the goal of 1,200; the same
+count on the abcab91 layout, made from the two DEFs as the command makes
+it, is 1,911 (1,889 on the layout of commit 3ef7f24). The frozen check
+passes 5 of 5 with no removal named under except (99 clock-tree
+changes); the 131 gate and buffer names of the swept cones are gone from
+the list.
+
+The finish stage's first pass read setup +8.4 ps, hold +1.1 ps, one limit
+violation and three scan enable copies over 250 ps (worst 266.5 ps),
+added 13 buffers and resized 4 new cells; the second read setup +12.2 ps,
+hold +7.3 ps, no limit violation and the worst enable copy at 246.1 ps,
+and added one buffer; the third changed nothing. Slack at the end, in ps:
+
+=====================================  =========  =========  =====
+Paths                                  Corner     Setup      Hold
+=====================================  =========  =========  =====
+From ``beam*_ready``                   slow       +12.2      +59.0
+From ``beam*_ready``                   fast       +222.5     +19.9
+To ``u_apb.rdata_q*`` (APB read)       slow       +4,238.8   +81.2
+To ``u_apb.error_q``                   slow       +4,353.9   +96.3
+To ``u_tap.dr_shift*``                 fast       +19,738.9  +20.7
+Whole design, func and shift           slow/fast  +12.2      +7.3
+=====================================  =========  =========  =====
+
+The beam ready paths read 1.6 ps less than on the abcab91 layout (+13.8
+ps); they still read only their tap buffers (E3), and the loss was not
+traced.
+
+Most of the 311 repair buffers lie on the long new wires: the eight
+refusal flops in the east column drive the live synchronizers in the APB
+corner and the window in the snapshot's channel (79 buffers), the
+synchronizers' and the record's synchronous reset gates settle between
+their flops and the new reset net that reaches every new flop (the live
+synchronizers' second stages read their first through a gate at x 240 um,
+three buffers each), and the record's and window's gates lie between the
+snapshot's channel and the APB corner. A trial that put each gate that
+drives only a new flop's D beside that flop took the ECO stage's repair
+from 311 to 137 cells, but its setup repair on the placement's estimate
+only resized, the routed wires then missed setup by 188 ps and 112 ps in
+the finish's first two passes, and the second route left five router
+violations, so it is not in the flow.
