@@ -17,6 +17,9 @@ equiv_reference = gatesyn ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(fore
 ROUTER_HOOK := tools/hooks/router.tcl
 route = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 
+# Router message that names a pin shut in by fixed wires, the pin as its group
+ROUTER_SHUT_PIN := No access point for (\S+/\S+) \(
+
 # Equivalence check: $(1) work folder that holds the job
 equiv_check = cd $(1) && eqcheck --config job.yaml 2>&1 | tee check.log
 
