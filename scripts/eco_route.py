@@ -6,25 +6,34 @@ meets them. To keep those wires, a scratch design holds every net that is alread
 its wiring as special wires, so that the router sees it as fixed shapes and routes only the nets that have no
 wiring. The routed nets' entries are then put back into the patched design.
 
-  hold    write the scratch design: every routed net of --def moved to SPECIALNETS, but for the nets with wiring on
-          the pin layers over a signal pin or obstruction of a cell of --free-cells, which stay ordinary nets with
-          their wiring so that the router can reach the new cells' pins; a clock net is held unless its
-          wiring lies on such a shape, since a clock wire moved by the router moves the arrival at every
-          register behind it; and list the ordinary nets
+  hold    write the scratch design: every routed net of --def moved to SPECIALNETS, and the list of the ordinary
+          nets left to the router. A routed net stays ordinary, with its wiring, where the router must be free to
+          move it: its M2 wiring comes within --margin of an M2 shape of a cell of --free-cells, or the free list
+          names it, or its wiring on the pin layers lies over a pin that the list names as shut in or over the
+          pins and obstructions of a cell of --free-cells near a violation that the list names. A pin or
+          violation listed again is freed wider. Clock nets are freed over a shut pin only once it is listed
+          twice, and near a violation only where they lie on such a shape, since a clock wire moved by the
+          router moves the arrival at every register behind it.
           Each held net with a non-default rule keeps its extra spacing on the --keepout-layer layers through
           blockages around its wires.
+  loosen  add to the free list the pins that a failed route's log names as shut in (--pattern), and the
+          violations with their nets from its violation report
   splice  put the routed entries of --routed into --def, and fail if a listed net has no wiring
 
 A form of wiring that the conversion does not know stops it with an error, never with a guess.
 """
 
 import argparse
+import os
 import re
 import sys
 
 
 class RouteError(Exception):
     pass
+
+
+PIN_LAYERS = ('M1', 'M2')
 
 
 def layer_spacings(tech_lef):
@@ -106,7 +115,7 @@ def macro_pins(lefs):
                 elif pin and words[0] == 'LAYER' and len(words) >= 2:
                     layer = words[1]
                 elif pin and words[0] == 'RECT' and signal and layer in PIN_LAYERS + ('V1',):
-                    macros[name]['rects'].append(tuple(float(value) for value in words[1:5]))
+                    macros[name]['rects'].append((pin, layer, tuple(float(value) for value in words[1:5])))
                 elif words[0] == 'END' and (pin == 'OBS' or (len(words) >= 2 and words[1] == pin)):
                     pin = None
                     layer = None
@@ -115,14 +124,15 @@ def macro_pins(lefs):
     return macros
 
 
-def pin_boxes(head_lines, names, macros, units, margin):
-    """Boxes of the named cells' signal pins and obstructions on the pin layers, placed as the DEF's COMPONENTS
-    place the cells and widened by a margin, in database units."""
+def pin_boxes(head_lines, pins, macros, units, margin, layers=PIN_LAYERS + ('V1',)):
+    """Boxes of the named pins on the given layers, placed as the DEF's COMPONENTS place their cells and widened
+    by a margin, in database units, each with its cell. pins maps each cell to the names of its pins, or to None
+    for all its signal pins and obstructions."""
     boxes = []
     found = set()
     for line in head_lines:
         match = re.match(r'\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)', line)
-        if not match or match.group(1) not in names:
+        if not match or match.group(1) not in pins:
             continue
         name, master, x, y, orient = match.groups()
         if master not in macros or macros[master]['size'] is None:
@@ -131,15 +141,22 @@ def pin_boxes(head_lines, names, macros, units, margin):
             raise RouteError(f'{name} is placed {orient}, which the conversion does not turn')
         width, height = macros[master]['size']
         x, y = int(x), int(y)
-        for x0, y0, x1, y1 in macros[master]['rects']:
+        wanted = pins[name]
+        shapes = [rect for pin, layer, rect in macros[master]['rects']
+                  if (wanted is None or pin in wanted) and layer in layers]
+        if wanted is not None:
+            unknown = wanted - {pin for pin, _, _ in macros[master]['rects']}
+            if unknown:
+                raise RouteError(f'{master} of {name} has no signal pin {sorted(unknown)[0]} on the pin layers')
+        for x0, y0, x1, y1 in shapes:
             if orient in ('FN', 'S'):
                 x0, x1 = width - x1, width - x0
             if orient in ('FS', 'S'):
                 y0, y1 = height - y1, height - y0
-            boxes.append((x + round(x0 * units) - margin, y + round(y0 * units) - margin,
-                          x + round(x1 * units) + margin, y + round(y1 * units) + margin))
+            boxes.append((name, (x + round(x0 * units) - margin, y + round(y0 * units) - margin,
+                                 x + round(x1 * units) + margin, y + round(y1 * units) + margin)))
         found.add(name)
-    missing = names - found
+    missing = pins.keys() - found
     if missing:
         raise RouteError(f'{len(missing)} cells to free are not placed in the DEF, first {sorted(missing)[0]}')
     return boxes
@@ -293,13 +310,12 @@ def convert_statement(statement, net, rule, widths, rules, units):
     return out
 
 
-PIN_LAYERS = ('M1', 'M2')
 
-
-def over_boxes(statements, boxes, grid):
-    """Whether a net's wiring on the pin layers, or a via down to them, comes over any of the boxes."""
+def over_boxes(statements, boxes, grid, layers=PIN_LAYERS):
+    """Whether a net's wiring on the given layers (all for None), or a via from them, comes over any of the
+    boxes."""
     for statement in statements:
-        if not statement or statement[0] not in PIN_LAYERS:
+        if not statement or (layers and statement[0] not in layers):
             continue
         points = []
         x = y = None
@@ -407,23 +423,77 @@ def def_units(head_lines):
     raise RouteError('the DEF has no UNITS DISTANCE MICRONS')
 
 
+def index_box(index, box, grid):
+    for column in range(box[0] // grid, box[2] // grid + 1):
+        for row in range(box[1] // grid, box[3] // grid + 1):
+            index.setdefault((column, row), []).append(box)
+
+
+def touches(box, index, grid):
+    for column in range(box[0] // grid, box[2] // grid + 1):
+        for row in range(box[1] // grid, box[3] // grid + 1):
+            for other in index.get((column, row), ()):
+                if box[0] <= other[2] and box[2] >= other[0] and box[1] <= other[3] and box[3] >= other[1]:
+                    return True
+    return False
+
+
+def free_list(path):
+    """The free list's shut pins and violation areas, each with the number of times it is listed, and its nets."""
+    pins, boxes, nets = {}, {}, set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == 'pin' and len(words) == 2 and '/' in words[1]:
+                key = tuple(words[1].rpartition('/')[::2])
+                pins[key] = pins.get(key, 0) + 1
+            elif words[0] == 'area' and len(words) == 5:
+                key = tuple(int(value) for value in words[1:])
+                boxes[key] = boxes.get(key, 0) + 1
+            elif words[0] == 'net' and len(words) == 2:
+                nets.add(words[1])
+            else:
+                raise RouteError(f'{path}: "{line.strip()}" is no pin, area or net')
+    return pins, boxes, nets
+
+
 def hold(args):
     head_lines, entries, tail_lines = split_def(args.def_file)
     units = def_units(head_lines)
     widths = layer_widths(args.tech_lef)
     rules = nondefault_widths(head_lines, units)
     grid = 5 * units
-    boxes = {}
-    shapes = {}
+    signal_pins, clock_pins, obstructions, named = {}, {}, {}, set()
+    macros = macro_pins(args.cell_lef) if args.free_cells or args.free else {}
+    added = {}
     if args.free_cells:
         with open(args.free_cells) as listed:
-            names = {line.strip() for line in listed if line.strip()}
-        macros = macro_pins(args.cell_lef)
-        for margin, index in ((round(args.margin * units), boxes), (0, shapes)):
-            for box in pin_boxes(head_lines, names, macros, units, margin):
-                for column in range(box[0] // grid, box[2] // grid + 1):
-                    for row in range(box[1] // grid, box[3] // grid + 1):
-                        index.setdefault((column, row), []).append(box)
+            added = {line.strip(): None for line in listed if line.strip()}
+        for _, box in pin_boxes(head_lines, added, macros, units, round(args.margin * units), ('M2',)):
+            index_box(obstructions, box, grid)
+    if args.free:
+        pins, boxes, named = free_list(args.free)
+        for times in sorted(set(pins.values())):
+            cells = {}
+            for (cell, pin), count in pins.items():
+                if count == times:
+                    cells.setdefault(cell, set()).add(pin)
+            for _, box in pin_boxes(head_lines, cells, macros, units, round((times - 1) * args.margin * units)):
+                index_box(signal_pins, box, grid)
+            if times > 1:
+                for _, box in pin_boxes(head_lines, cells, macros, units, round((times - 2) * args.margin * units)):
+                    index_box(clock_pins, box, grid)
+        areas = {}
+        for box, times in boxes.items():
+            reach = round(times * args.near * units)
+            index_box(areas, (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach), grid)
+        crowded = {cell: None for cell, box in pin_boxes(head_lines, added, macros, units, 0)
+                   if touches(box, areas, grid)}
+        for margin, index in ((round(args.margin * units), signal_pins), (0, clock_pins)):
+            for _, box in pin_boxes(head_lines, crowded, macros, units, margin):
+                index_box(index, box, grid)
     spacings = layer_spacings(args.tech_lef)
     keep_layers = tuple(args.keepout_layer)
     held = []
@@ -434,7 +504,8 @@ def hold(args):
         head, wiring = wiring_part(text)
         if any(statement for statement in wiring):
             clock = 'CLOCK' in head[head.index('USE') + 1:head.index('USE') + 2] if 'USE' in head else False
-            if boxes and over_boxes(wiring, shapes if clock else boxes, grid):
+            if name in named or over_boxes(wiring, clock_pins if clock else signal_pins, grid) \
+                    or over_boxes(wiring, obstructions, grid, ('M2',)):
                 free.append((name, text))
                 near += 1
             else:
@@ -472,8 +543,28 @@ def hold(args):
         for name, text in free:
             out.write(f'{name}\n')
     print(f'eco_route: {len(held)} routed nets held as special wiring, with {len(keepouts)} blockages for their '
-          f'non-default spacing; {near} routed nets over new cells\' pins and obstructions on the pin layers and '
-          f'{len(free) - near} unrouted nets left to the router')
+          f'non-default spacing; {near} routed nets freed and {len(free) - near} unrouted nets left to the router')
+
+
+def loosen(args):
+    with open(args.log) as log:
+        pins = sorted(set(re.findall(args.pattern, log.read())))
+    areas, nets = [], set()
+    if os.path.exists(args.drc):
+        with open(args.drc) as report:
+            for marker in report.read().split('violation type:')[1:]:
+                box = re.search(r'bbox\s*=\s*\(\s*(\S+),\s*(\S+)\s*\)\s*-\s*\(\s*(\S+),\s*(\S+)\s*\)', marker)
+                if not box:
+                    raise RouteError(f'{args.drc}: a violation without a box')
+                areas.append(' '.join(str(round(float(value) * args.units)) for value in box.groups()))
+                nets.update(re.findall(r'net:(\S+)', marker))
+    if not pins and not areas:
+        raise RouteError(f'{args.log} names no shut pin and {args.drc} no violation, so the route failed otherwise')
+    with open(args.list, 'a') as out:
+        out.writelines(f'pin {pin}\n' for pin in pins)
+        out.writelines(f'area {area}\n' for area in sorted(set(areas)))
+        out.writelines(f'net {net}\n' for net in sorted(nets))
+    print(f'eco_route: {len(pins)} pins shut in and {len(areas)} violations on {len(nets)} nets added to {args.list}')
 
 
 def splice(args):
@@ -521,11 +612,23 @@ def main():
     held.add_argument('--tech-lef', required=True)
     held.add_argument('--out', required=True)
     held.add_argument('--nets', required=True)
-    held.add_argument('--free-cells', help='cells whose pins the router must reach, one name a line')
+    held.add_argument('--free-cells', help='added cells, one name a line, whose M2 shapes no held wire may near')
+    held.add_argument('--free', help='free list of shut pins, violation areas and nets, from the loosen command')
     held.add_argument('--cell-lef', action='append', default=[], help='cell LEF with the cells\' sizes')
-    held.add_argument('--margin', type=float, default=0.05, help='microns around each pin to keep free')
+    held.add_argument('--margin', type=float, default=0.05,
+                      help='microns around an added cell\'s M2 shapes, and the step by which a shut pin listed '
+                           'again is widened')
+    held.add_argument('--near', type=float, default=5.0,
+                      help='microns around a violation within which the nets over the added cells are freed, times '
+                           'the number of times it is listed')
     held.add_argument('--keepout-layer', action='append', default=[],
                       help='layer on which a held net keeps its non-default spacing by blockages')
+    loosened = commands.add_parser('loosen')
+    loosened.add_argument('--log', required=True, help='log of the route that failed')
+    loosened.add_argument('--pattern', required=True, help='regular expression whose group is a shut "cell/pin"')
+    loosened.add_argument('--drc', required=True, help='violation report of the route, if it routed')
+    loosened.add_argument('--units', type=int, default=1000, help='database units of a micron')
+    loosened.add_argument('--list', required=True, help='free list to add to')
     spliced = commands.add_parser('splice')
     spliced.add_argument('--def', dest='def_file', required=True)
     spliced.add_argument('--routed', required=True)
@@ -534,7 +637,7 @@ def main():
     spliced.add_argument('--report', required=True)
     args = parser.parse_args()
     try:
-        {'hold': hold, 'splice': splice}[args.command](args)
+        {'hold': hold, 'loosen': loosen, 'splice': splice}[args.command](args)
     except (RouteError, OSError, ValueError) as error:
         print(f'eco_route: FAIL {error}', file=sys.stderr)
         return 1

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Test of the ECO route stage's conversion and splice, on a small DEF
+# Test of the ECO route stage's conversion, free list and splice, on a small DEF
 # The conversion must hold each routed net as special wiring with the same shapes (ends extended by half the
-# width, rectangles and vias kept), leave nets over a new cell's pins ordinary, and stop on any wiring it does
-# not know. The splice must fail where a net to route has no wiring.
+# width, rectangles and vias kept), leave ordinary the nets near a new cell's M2 shapes and those that the free
+# list frees, and stop on any wiring it does not know. The splice must fail where a net to route has no wiring.
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -58,6 +58,10 @@ MACRO INV
         RECT 0 0.261 0.162 0.279 ;
     END
   END VDD
+  OBS
+    LAYER M2 ;
+      RECT 0.1 0.21 0.15 0.24 ;
+  END
 END INV
 EOF
 design() {
@@ -116,15 +120,47 @@ python3 "$root/scripts/eco_route.py" hold --def start.def --tech-lef tech.lef --
 check "a non-default spacing becomes a blockage" "$(grep -c 'LAYER M4 RECT ( 1928 1928 ) ( 2072 6072 )' kept.def)" 1
 check "a tapered segment keeps no extra spacing" "$(grep -c '^BLOCKAGES 2 ;' kept.def)" 1
 
-# A net over a new cell's pin stays an ordinary net with its wiring
+# A net near a new cell's M2 shapes stays an ordinary net with its wiring
+hold_free() {
+  python3 "$root/scripts/eco_route.py" hold --def start.def --tech-lef tech.lef --out free.def --nets free.txt \
+    --cell-lef cells.lef "$@" > /dev/null && sort free.txt | tr '\n' ' '
+}
 echo u1 > cells.txt
-python3 "$root/scripts/eco_route.py" hold --def start.def --tech-lef tech.lef --out near.def --nets near.txt \
-  --free-cells cells.txt --cell-lef cells.lef > /dev/null
-check "the net near the pin is left to the router, the clock net near it held" "$(sort near.txt | tr '\n' ' ')" "c d "
-sed 's/( 9000 10220 ) ( 12000 \* )/( 9000 10150 ) ( 12000 * )/' start.def > over.def
-python3 "$root/scripts/eco_route.py" hold --def over.def --tech-lef tech.lef --out over_held.def --nets over.txt \
-  --free-cells cells.txt --cell-lef cells.lef > /dev/null
-check "a clock net over the pin is left to the router" "$(sort over.txt | tr '\n' ' ')" "c d e "
+check "the clock net on the M2 shape is left to the router" "$(hold_free --free-cells cells.txt)" "d e "
+check "the free nets keep their wiring" "$(grep -c 'ROUTED M2 ( 9000 10220 ) ( 12000 \* )' free.def)" 1
+
+# The free list frees the nets over shut pins, widening with each listing, and clock nets only from the second
+echo "pin u1/A" > list.txt
+check "a signal net over a shut pin is freed" "$(hold_free --free list.txt)" "c d "
+echo "pin u1/A" >> list.txt
+check "a pin listed twice frees its neighbours but no clock net beside it" "$(hold_free --free list.txt)" "c d "
+echo "pin u1/A" >> list.txt
+check "a pin listed three times frees the clock net beside it" "$(hold_free --free list.txt)" "c d e "
+echo "area 9000 9000 9100 9100" > list.txt
+check "the nets over an added cell near a violation are freed" \
+  "$(hold_free --free-cells cells.txt --free list.txt)" "c d e "
+echo "area 1000 19000 1100 19100" > list.txt
+check "a violation far from the added cells frees nothing" "$(hold_free --free-cells cells.txt --free list.txt)" "d e "
+echo "net b" > list.txt
+check "a net of a violation is freed" "$(hold_free --free list.txt)" "b d "
+echo "pin u1/Z" > list.txt
+hold_free --free list.txt 2> /dev/null
+check "a shut pin that the cell lacks fails" "$?" 1
+
+# The free list takes the shut pins from the log and the violations from the report
+printf '%s\n' '[WARNING] No access point for u1/A (INV).' '[ERROR] No access point for u2/A (INV). 2 pins have none.' \
+  > route.log
+printf '%s\n' 'violation type: Short' '	srcs: net:a net:c' \
+  '	bbox = (3.9000, 4.9910) - (4.0100, 5.0090) on Layer M2' > drc.rpt
+: > list.txt
+python3 "$root/scripts/eco_route.py" loosen --log route.log --pattern 'No access point for (\S+/\S+) \(' \
+  --drc drc.rpt --list list.txt > /dev/null
+check "the free list names the shut pins, the violation and its nets" "$(tr '\n' ' ' < list.txt)" \
+  "pin u1/A pin u2/A area 3900 4991 4010 5009 net a net c "
+: > empty.log
+python3 "$root/scripts/eco_route.py" loosen --log empty.log --pattern 'No access point for (\S+/\S+) \(' \
+  --drc missing.rpt --list list.txt 2> /dev/null
+check "a failed route that names nothing fails" "$?" 1
 
 # Wiring that the conversion does not know stops it
 sed 's/( 4000 \* )/( 4000 * ) VIRTUAL ( 5000 5000 )/' start.def > virtual.def

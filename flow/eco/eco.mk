@@ -65,15 +65,30 @@ $(TOP_ECO)/eco.stamp: $(TOP_ECO)/edits.stamp $(TOP)/finish.stamp FORCE
 
 # Route the nets that the ECO changed, every other wire held: $(1) the design as DEF, $(2) the folder, $(3) the
 # list of added cells
-# Wires over an added cell's pins stay ordinary nets, which the router may move to reach those pins; held as
-# special wiring they shut 118 pins in. The routed nets' wiring is spliced into the design's DEF, and the
-# database is read from that. Held trunks lose their double spacing to the router; keeping it by blockages
-# (--keepout-layer) left 4,515 violations in a trial, so it is not used.
+# Every routed net is held as special wiring at first, but for those within 0.05 um of an added cell's M2
+# shapes. Each round that fails adds to the free list the pins that the held wires shut in and the violations
+# left, and the next round leaves the nets over those pins and near those violations to the router; a pin or
+# violation named again is freed wider. Freeing every net over the added cells instead let the router move 634
+# start nets. The routed nets' wiring is spliced into the design's DEF, and the database is read from that.
+# Held trunks lose their double spacing to the router; keeping it by blockages (--keepout-layer) left 4,515
+# violations in a trial, so it is not used.
 ECO_ROUTE_SCRIPTS := flow/eco/route.tcl flow/eco/load.tcl scripts/eco_route.py
-eco_route_step = $(PYTHON) scripts/eco_route.py hold --def $(1) --tech-lef $(TECH_LEF) --out $(2)/held.def \
-    --nets $(2)/nets.txt --free-cells $(3) $(foreach lef,$(TOP_LEFS),--cell-lef $(lef)) && \
-  FLOW_LEFS="$(TOP_LEFS)" FLOW_SETTINGS=$(top_FLOW)/settings.tcl FLOW_HOOK=$(TOP_ROUTER_HOOK) FLOW_REPORTS=$(2) \
-    ECO_ROUTE_DEF=$(2)/held.def ECO_ROUTED_DEF=$(2)/routed.def $(call route,flow/eco/route.tcl,$(2)/route.log) && \
+ECO_ROUTE_ROUNDS := 12
+eco_route_step = rm -f $(2)/free.txt $(2)/route_*.log && touch $(2)/free.txt && \
+  for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+    echo "eco_route: round $$round" && \
+    $(PYTHON) scripts/eco_route.py hold --def $(1) --tech-lef $(TECH_LEF) --out $(2)/held.def --nets $(2)/nets.txt \
+      --free-cells $(3) --free $(2)/free.txt $(foreach lef,$(TOP_LEFS),--cell-lef $(lef)) || exit 1; \
+    rm -f $(2)/route_drc.rpt; \
+    if FLOW_LEFS="$(TOP_LEFS)" FLOW_SETTINGS=$(top_FLOW)/settings.tcl FLOW_HOOK=$(TOP_ROUTER_HOOK) FLOW_REPORTS=$(2) \
+        ECO_ROUTE_DEF=$(2)/held.def ECO_ROUTED_DEF=$(2)/routed.def \
+        $(call route,flow/eco/route.tcl,$(2)/route_$$round.log); then \
+      cp $(2)/route_$$round.log $(2)/route.log && break; \
+    fi; \
+    [ $$round -lt $(ECO_ROUTE_ROUNDS) ] || { echo "eco_route: FAIL no clean route in $(ECO_ROUTE_ROUNDS) rounds"; exit 1; }; \
+    $(PYTHON) scripts/eco_route.py loosen --log $(2)/route_$$round.log --pattern "$(ROUTER_SHUT_PIN)" \
+      --drc $(2)/route_drc.rpt --list $(2)/free.txt || exit 1; \
+  done && \
   $(PYTHON) scripts/eco_route.py splice --def $(1) --routed $(2)/routed.def --nets $(2)/nets.txt \
     --out $(2)/pss_top.def --report $(2)/rerouted.txt && \
   FLOW_LEFS="$(TOP_LEFS)" ECO_SPLICED_DEF=$(2)/pss_top.def ECO_LOADED_DB=$(2)/pss_top.odb \
@@ -83,7 +98,8 @@ $(TOP_ECO)/route.stamp: $(TOP_ECO)/eco.stamp FORCE
 	@mkdir -p $(TOP_ECO)/route
 	@$(STAMP) $@ --inputs $(TOP_ECO)/eco/pss_top.def $(TOP_ECO)/eco/cells_added.txt $(ECO_ROUTE_SCRIPTS) \
 	  $(TOP_ROUTER_INPUTS) \
-	  --vars "$(THREADS) $(ROUTER_VERSION)" --outputs $(TOP_ECO)/route/pss_top.odb $(TOP_ECO)/route/pss_top.def \
+	  --vars "$(THREADS) $(ROUTER_VERSION) $(ROUTER_SHUT_PIN) $(ECO_ROUTE_ROUNDS)" \
+	  --outputs $(TOP_ECO)/route/pss_top.odb $(TOP_ECO)/route/pss_top.def \
 	  -- '$(call eco_route_step,$(TOP_ECO)/eco/pss_top.def,$(TOP_ECO)/route,$(TOP_ECO)/eco/cells_added.txt)'
 
 # Time the routed ECO, repair its new cells if they miss and route again, then fill
@@ -93,7 +109,7 @@ $(TOP_ECO)/finish.stamp: $(TOP_ECO)/route.stamp FORCE
 	@mkdir -p $(TOP_ECO)/finish
 	@$(STAMP) $@ --inputs $(TOP_ECO)/route/pss_top.odb $(TOP_ECO)/eco/cells_added.txt flow/eco/finish.tcl \
 	  flow/eco/slacks.tcl $(ECO_ROUTE_SCRIPTS) $(TOP_TIMING_SCRIPTS) $(top_SDC) $(TOP_ROUTER_INPUTS) \
-	  --vars "$(THREADS) $(ROUTER_VERSION) $(top_DONT_USE) $(ECO_FINISH_PASSES)" \
+	  --vars "$(THREADS) $(ROUTER_VERSION) $(top_DONT_USE) $(ECO_FINISH_PASSES) $(ROUTER_SHUT_PIN) $(ECO_ROUTE_ROUNDS)" \
 	  --outputs $(TOP_ECO)/finish/pss_top.odb $(TOP_ECO)/finish/pss_top.def $(TOP_ECO)/finish/pss_top.v \
 	  -- 'rm -rf $(TOP_ECO)/finish/* $(TOP_ECO)/reroute_* && \
 	     cp $(TOP_ECO)/eco/cells_added.txt $(TOP_ECO)/finish/cells_added.txt && \

@@ -34,8 +34,12 @@ foreach net [$block getNets] {
 puts "eco_route: $special special nets held, $open nets to route"
 
 global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations $route_congestion_rounds
-source flow/top/detail_route.tcl
-set violations [route_again $reports/route_drc.rpt]
+
+# Route once
+# Further calls in one session left the violations against held wires in a trial, so the route step frees the
+# held nets at what is left and routes anew.
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations
+set violations [detailed_route_num_drvs]
 puts "eco_route: $violations router violations"
 set figures [open $reports/route_violations.txt w]
 puts $figures "router violations: $violations"
