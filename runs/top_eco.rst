@@ -60,10 +60,13 @@ How the ECO is laid out
   a margin of 50 ps, since the estimate reads those paths better than the
   routed wires do; hold with the flow's margin.
 - Routing: the route stage writes a scratch design in which every routed
-  net is held as special wiring, except the nets whose wires on M1 and M2
-  lie over a new cell's pins or obstructions. The router routes the new and
-  changed nets there and may move only those others; their wiring is then
-  spliced into the patched design (``scripts/eco_route.py``).
+  net is held as special wiring, but for the nets within 0.05 um of an added
+  cell's M2 shapes. The router routes the new and changed nets there, in
+  rounds. A round that finds pins shut in by held wires, or that leaves
+  violations, adds them to a free list, and the next round leaves to the
+  router the nets over those pins and the nets over the added cells within
+  5 um of those violations. The router may move only those, and their wiring
+  is then spliced into the patched design (``scripts/eco_route.py``).
 - Finish: the routed design is timed on extracted wires. Each pass repairs
   slew, load and fanout with the flow's margin on the nets that touch added
   cells or miss a limit, and setup and hold on any path that misses, every
@@ -97,6 +100,53 @@ The last row counts as the sign-off command's ``nets_rerouted`` does, from
 the DEFs: 722 new nets, 131 nets of the swept cones, 387 nets whose
 pins changed and 649 nets whose pins are the same but whose wiring the
 router moved. The goal is 1,200, which the first three kinds alone exceed.
+
+Rerouted nets
+-------------
+
+The route stage used to leave to the router every net whose M1 or M2 wiring
+lay over an added cell's pins or obstructions: 1,034 start nets, of which it
+moved 634, and held wholesale the start nets shut 115 pins in. It now frees
+them in rounds, as above. On the layout of this change the first route took
+five rounds. The first three each named 21 shut pins, as many as the router
+names in one round, and the fourth the last 4. The fourth round then left
+136 violations against held wires, and the fifth routed clean:
+
+.. code-block:: text
+
+   eco_route: round 5
+   eco_route: 38876 routed nets held as special wiring, with 0 blockages for their non-default spacing; 561 routed nets freed and 1124 unrouted nets left to the router
+   eco_route: 0 router violations
+
+Counted from the DEFs in the way of the sign-off command's count, against
+the 1.0 finish DEF:
+
+====================================================  ===========  ==========
+Nets of the finished ECO                              Before       After
+====================================================  ===========  ==========
+Start nets freed by the first route                   1,034        561
+New nets                                              742          741
+Nets of the swept cones                               131          131
+Nets whose pins changed                               396          395
+Start nets with the same pins that the router moved   642          449
+Nets new, removed or rerouted                         1,911        1,716
+====================================================  ===========  ==========
+
+The "before" column is the layout of commit abcab91, rebuilt in the same
+folder, and counts 22 more than the sign-off run's 1,889 on the layout of
+commit e717397. Of the 561 freed nets, 203 lie near the added cells' M2
+shapes and the router moved 170 of them, 168 lie over shut pins (143
+moved) and 190 over added cells near violations (122 moved). The goal of
+1,200 is still missed: the new nets, the swept cones and the nets whose
+pins changed come to 1,267 before the router moves anything.
+
+The finish stage's two route steps freed 19 nets (in two rounds) and none,
+and every route step ended with no violation. The finished DEF reads no router
+violation, antenna fault or wiring fault by the router's own check, and its
+start cells are neither moved nor resized. The finish closes at the flow's
+extraction with setup +13.8 ps and hold +8.1 ps in the last pass, and every
+one of the 408 scan enable copies reads 248.1 ps or less with ``scan_en``
+free. The sign-off command has not been run on this layout.
 
 The new flops joined 41 places in the top's scan chains of their clocks (the
 eight synchronizer pairs as pairs), each after a start flop on the same
@@ -184,12 +234,13 @@ found in the reports and fixed there:
   violation, and taking up all nets within 3 um of each violation cleared
   them at the price of thousands of nets. The route stage now holds every
   routed net as special wiring. Held wholesale, they shut 118 new pins in;
-  freeing the nets whose M1 or M2 wires lie within 0.05 um of a new cell's
-  pins or obstructions left them all reachable. Clock nets are freed only
-  where their wires lie on such a shape, since a moved clock wire moves the
-  arrival at every register behind it. Of the 33 clock nets that changed,
-  28 gained or lost pins (the leaves that new flops joined and the parents
-  of the new leaf buffers) and 5 leaf nets lie on new cells' shapes.
+  freeing the nets whose M1 or M2 wires lay within 0.05 um of a new cell's
+  pins or obstructions left them all reachable, but the router then moved
+  634 of those 1,034 nets. Freeing only the nets over the pins that the
+  router finds shut in, and near the violations that are left, moves 449
+  (section "Rerouted nets"). Clock nets are freed over a shut pin only once
+  it is named twice, since a moved clock wire moves the arrival at every
+  register behind it.
 - The scan enable copies that the new flops joined missed their slew limit
   only on extracted wires. The finish stage now repairs slew, load and
   fanout there too; its first pass met five such misses and mended them.
