@@ -313,12 +313,13 @@ findings R9 to R13.
      - A ``[frozen]`` table whose ``except`` names only the new flops fails
        on the spare flops, on the swept gates of replaced cones and on any
        resized start cell that the legalizer shifts.
-     - The ``except`` list names the new flops, the spare cells, the new
-       clock leaf buffers and the swept gates. Repairs hold every start cell
-       and net, so no start cell is resized or moved, and goals bound the
-       cells added, removed and moved and the nets rerouted.
+     - The ``except`` list names the new flops, the spare cells and the new
+       clock leaf buffers. The changed registers are patched in place (old D
+       XOR a synthesized delta), so no start cell is removed. Repairs hold
+       every start cell and net, so no start cell is resized or moved, and
+       goals bound the cells added, removed and moved and the nets rerouted.
      - The ECO's sign-off runs (``runs/top_eco_signoff.rst``): frozen passed
-       on both layouts, on the second with 131 removals and 99 clock-tree
+       on every layout, on the final one with no removal and 99 clock-tree
        changes named under except.
    * - E2
      - serious

@@ -776,13 +776,18 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
    and every unchanged start net held by dont_touch, so they size and buffer
    only the new logic.
 8. The wires of every net whose pins changed are removed, and the router
-   routes them again. In the finish stage every net within a few microns of
-   a router violation is routed afresh, hold is repaired on the extracted
-   wires with every start cell held, and fillers and supply connections
+   routes them with every other start wire held as fixed shapes. It routes
+   in rounds, and each round that finds pins shut in, or leaves violations,
+   frees the wires over those pins and over the new cells near those
+   violations for the next. In the finish stage the extracted wires are
+   timed, the scan enable tree is read with ``scan_en`` free, new cells and
+   any net over a limit are repaired with every start cell held, the changed
+   nets are routed again in the same way, and fillers and supply connections
    follow. The GDS is merged as for 1.0.
 
 Its sign-off configuration ``signoff/pss_top_eco.toml`` has the same limits
 as the top, a ``[frozen]`` table that keeps the 1.0 pins, outline, placement
-and clock tree except for the added flops and the swept gates, and goals on
-the cells added, removed and moved and the nets rerouted.
+and clock tree except for the added flops, the spares and the new clock leaf
+buffers, and goals on the cells added, removed and moved and the nets
+rerouted.
 

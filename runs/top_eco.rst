@@ -6,9 +6,9 @@ description, Link refusals) to the routed 1.0 top, with the lanes, ports and
 outline unchanged. ``make top-eco`` runs it: the patch, synthesis of the
 patched top, the register comparison, the ECO stage on the 1.0 finish
 database, the route stage, the finish stage, the GDS and the scan chain
-trace. The figures below come from the layout of commit e717397 (the flow's
-own extraction) unless a paragraph names the first layout, of commit
-e9be834, which ``runs/top_eco_signoff.rst`` judged.
+trace. The figures below come from the final layout, of commit 35f1ca6, at
+the flow's own extraction, unless a paragraph names another layout. The
+sign-off command's runs on the layouts are in ``runs/top_eco_signoff.rst``.
 
 What was patched
 ----------------
@@ -32,11 +32,13 @@ Changed cone              19     ``u_apb.rdata_q[15:0]``, ``u_apb.error_q``,
 Removed                   0
 ========================  =====  ==================================================
 
-The 19 changed cones and the new registers' cones hold 362 gates of the new
-netlist, which the ECO stage created with the new flops. The reset bypasses
-that the layout had rebuilt are referred to by their synthesized nets; the
-APB one serves through one new inverter, because the new netlist has its
-other polarity.
+The new registers' cones hold 140 gates of the new netlist, which the ECO
+stage creates with the new flops. The changed registers keep their cones:
+each is patched in place as its old D XOR a delta, which synthesis makes
+31 gates for all 19 (section "The changed registers patched in place"), so
+no start cell is removed. The reset bypasses that the layout had rebuilt
+are referred to by their synthesized nets; the APB one serves through one
+new inverter, because the new netlist has its other polarity.
 
 How the ECO is laid out
 -----------------------
@@ -72,8 +74,10 @@ How the ECO is laid out
   cells or miss a limit, and setup and hold on any path that misses, every
   start cell held; a pass that changed something routes the changed nets
   again in the same way, and the last of three passes may change nothing.
-  The first pass added 12 buffers and resized 2 new cells; the second
-  changed nothing. The finish then fills the rows, joins every cell to the
+  The first pass found three scan enable copies over 250 ps with
+  ``scan_en`` free (the worst 260.7 ps) and three nets over a limit, and
+  added 13 buffers and resized 3 new cells; the second added one buffer,
+  and the third changed nothing. The finish then fills the rows, joins every cell to the
   supplies and stops if any supply pin is left open.
 
 Cells and nets
@@ -82,76 +86,81 @@ Cells and nets
 ==============================================  ===========
 Change against the 1.0 database                 Count
 ==============================================  ===========
-Cells added                                     882
-of which cone gates and new flops               387
+Cells added                                     750
+of which new flops                              49
+of which cone gates of the new flops            138
+of which patch gates (delta and XOR)            50
 of which spares and their tie cells             192
 of which beam ready input buffers               8
 of which clock leaf buffers                     2
-of which repair buffers                         293
-Cells removed (gates of the replaced cones)     131
+of which repair buffers                         311
+Cells removed                                   0
 Start cells resized                             0
 Start cells moved                               0
-Nets routed by the route stage                  2,122, then 61
+Nets routed by the route stage                  1,170, then 36 and 2
 Router violations left                          0
-Nets new, removed or rerouted (sign-off count)  1,889
+Nets new, removed or rerouted (sign-off count)  1,119
 ==============================================  ===========
 
 The last row counts as the sign-off command's ``nets_rerouted`` does, from
-the DEFs: 722 new nets, 131 nets of the swept cones, 387 nets whose
-pins changed and 649 nets whose pins are the same but whose wiring the
-router moved. The goal is 1,200, which the first three kinds alone exceed.
+the DEFs: 590 new nets, none removed, 179 nets whose pins changed and 350
+nets whose pins are the same but whose wiring the router moved. The goal is
+1,200. Most repair buffers lie on the long new wires from the refusal flops
+in the east column to the live synchronizers in the APB corner and to the
+window in the snapshot's channel.
 
 Rerouted nets
 -------------
 
-The route stage used to leave to the router every net whose M1 or M2 wiring
-lay over an added cell's pins or obstructions: 1,034 start nets, of which it
-moved 634, and held wholesale the start nets shut 115 pins in. It now frees
-them in rounds, as above. On the layout of this change the first route took
-five rounds. The first three each named 21 shut pins, as many as the router
-names in one round, and the fourth the last 4. The fourth round then left
-136 violations against held wires, and the fifth routed clean:
+The route stage holds every routed start net as special wiring and frees
+nets in rounds. The first round frees only the nets within 0.05 um of an
+added cell's M2 shapes, which a held wire would break the spacing of. A
+round that finds pins shut in by held wires, or that leaves violations,
+adds them to a free list, and the next round also frees the nets over
+those pins and the nets over added cells within 5 um of those violations.
+On the final layout the first route took five rounds:
 
 .. code-block:: text
 
+   eco_route: round 1
+   eco_route: 39562 routed nets held as special wiring, with 0 blockages for their non-default spacing; 223 routed nets freed and 758 unrouted nets left to the router
+   eco_route: 21 pins shut in and 0 violations on 0 nets added to build/pss_top_eco/route/free.txt
+   ...
+   eco_route: round 4
+   eco_route: 64 router violations
    eco_route: round 5
-   eco_route: 38876 routed nets held as special wiring, with 0 blockages for their non-default spacing; 561 routed nets freed and 1124 unrouted nets left to the router
+   eco_route: 39364 routed nets held as special wiring, with 0 blockages for their non-default spacing; 421 routed nets freed and 758 unrouted nets left to the router
    eco_route: 0 router violations
 
-Counted from the DEFs in the way of the sign-off command's count, against
-the 1.0 finish DEF:
+Before this, the stage left to the router every start net whose M1 or M2
+wiring lay over an added cell's pins or obstructions: on the layout of
+commit abcab91 that was 1,034 nets, of which the router moved 634. Counted
+from the DEFs as the command counts:
 
-====================================================  ===========  ==========
-Nets of the finished ECO                              Before       After
-====================================================  ===========  ==========
-Start nets freed by the first route                   1,034        561
-New nets                                              742          741
-Nets of the swept cones                               131          131
-Nets whose pins changed                               396          395
-Start nets with the same pins that the router moved   642          449
-Nets new, removed or rerouted                         1,911        1,716
-====================================================  ===========  ==========
+====================================================  ===========  ===========  ===========
+Layout (commit)                                       abcab91      74c6abb      35f1ca6
+====================================================  ===========  ===========  ===========
+Changed registers                                     cone copied  patched      patched
+Route stage                                           one pass     one pass     rounds
+Start nets freed by the first route                   1,034        not read     421
+New nets                                              742          590          590
+Nets of the swept cones                               131          0            0
+Nets whose pins changed                               396          178          179
+Start nets with the same pins that the router moved   642          622          350
+Nets new, removed or rerouted                         1,911        1,390        1,119
+====================================================  ===========  ===========  ===========
 
-The "before" column is the layout of commit abcab91, rebuilt in the same
-folder, and counts 22 more than the sign-off run's 1,889 on the layout of
-commit e717397. Of the 561 freed nets, 203 lie near the added cells' M2
-shapes and the router moved 170 of them, 168 lie over shut pins (143
-moved) and 190 over added cells near violations (122 moved). The goal of
-1,200 is still missed: the new nets, the swept cones and the nets whose
-pins changed come to 1,267 before the router moves anything.
+The rounds alone, on the layout with the copied cones, took the count from
+1,911 to 1,716. A trial that freed only the nets closer than M2's plain
+spacing (0.018 um) in the first round, in place of 0.05 um, needed more
+rounds and moved more nets (432, for a count of 1,198), so it is not in the
+flow.
 
-The finish stage's two route steps freed 19 nets (in two rounds) and none,
-and every route step ended with no violation. The finished DEF reads no router
-violation, antenna fault or wiring fault by the router's own check, and its
-start cells are neither moved nor resized. The finish closes at the flow's
-extraction with setup +13.8 ps and hold +8.1 ps in the last pass, and every
-one of the 408 scan enable copies reads 248.1 ps or less with ``scan_en``
-free. The sign-off command has not been run on this layout.
-
-The new flops joined 41 places in the top's scan chains of their clocks (the
-eight synchronizer pairs as pairs), each after a start flop on the same
-clock leaf where one was near, so the top's chains grew by 49 flops and no
-lockup latch was added.
+The finish stage's two route steps freed none and 2 nets, and every route
+step ended with no violation. The new flops joined 41 places in the top's
+scan chains of their clocks (the eight synchronizer pairs as pairs), each
+after a start flop on the same clock leaf where one was near, so the top's
+chains grew by 49 flops and no lockup latch was added.
 
 Slack before and after
 ----------------------
@@ -162,21 +171,25 @@ end of the finish stage, worst slack over the paths named:
 =====================================  =========  ============  ============  ===========  ===========
 Paths                                  Corner     Setup before  Setup after   Hold before  Hold after
 =====================================  =========  ============  ============  ===========  ===========
-From ``beam*_ready``                   slow       +17.8         +12.8         +106.8       +61.6
-From ``beam*_ready``                   fast       +235.3        +199.7        +47.3        +21.0
-To ``u_apb.rdata_q*`` (APB read)       slow       +4,305.8      +4,276.2      +75.4        +69.5
-To ``u_apb.rdata_q*`` (APB read)       fast       +4,610.3      +4,592.3      +33.2        +30.3
-To ``u_apb.error_q``                   slow       +4,418.2      +4,298.7      +97.3        +109.7
-To ``u_tap.dr_shift*``                 fast       +19,750.9     +19,745.6     +22.3        +22.0
-Whole design, func and shift           slow/fast  +17.8         +12.8         +10.1        +8.3
+From ``beam*_ready``                   slow       +17.8         +12.2         +106.8       +59.3
+From ``beam*_ready``                   fast       +235.3        +221.3        +47.3        +19.9
+To ``u_apb.rdata_q*`` (APB read)       slow       +4,305.8      +4,226.1      +75.4        +81.2
+To ``u_apb.rdata_q*`` (APB read)       fast       +4,610.3      +4,569.4      +33.2        +37.5
+To ``u_apb.error_q``                   slow       +4,418.2      +4,342.0      +97.3        +106.1
+To ``u_apb.error_q``                   fast       +4,672.7      +4,633.3      +45.4        +57.7
+To ``u_tap.dr_shift*``                 slow       +19,549.2     +19,522.1     +48.1        +48.0
+To ``u_tap.dr_shift*``                 fast       +19,750.9     +19,738.2     +22.3        +22.2
+Whole design, func and shift           slow/fast  +17.8         +12.2         +10.1        +8.3
 =====================================  =========  ============  ============  ===========  ===========
 
 All figures are in ps. The layout has no slew, load or fanout violation at
 the flow's extraction, and no router violation.
 
-The beam ready paths lost 5.0 ps at the slow corner, against the 1.9 ps of
-the first layout, and the worst of them is still beam 4's (from
-``beam4_ready`` to ``u_beam4.skid_data[69]``). It was read in detail on the
+The beam ready paths lost 5.6 ps at the slow corner on the final layout,
+against the 1.9 ps of the first layout and 5.0 ps of the layout of commit
+e717397, where the worst of them was beam 4's (from
+``beam4_ready`` to ``u_beam4.skid_data[69]``). The final layout's worst
+path was not traced. It was read in detail on the
 layout of commit fa37acf, the same but for the finish stage's repairs,
 where it had lost 6.1 ps. Its data path is 1.2 ps slower, from the tap
 buffer's pin on the port net. The rest is the clock:
@@ -192,7 +205,7 @@ is not in the flow. The loss is open (README, Open items).
 
 The pictures mark the added cells in red and the spares in blue over the
 start cells in grey, drawn by ``scripts/eco_picture.py`` from the finished
-DEF: the whole top, the east column with the link registers (x 690 to 773.5
+DEF of the final layout: the whole top, the east column with the link registers (x 690 to 773.5
 um, y 100 to 180 um), and the APB corner with the new ``pclk`` flops and
 their leaf (x 0 to 120 um, y 0 to 40 um).
 
