@@ -342,11 +342,12 @@ findings R9 to R13.
      - The refusal is registered beside each link register, placed there
        explicitly, and carried west through registers only. Each beam ready
        input is read through a buffer of its own at its pin.
-     - The slack table of the ECO record (``runs/top_eco.rst``): the beam
-       ready paths lost 6.1 ps at the slow corner (+17.8 to +11.7 ps at the
-       flow's extraction), 1.2 ps of it from the tap's pin and the rest from
-       a later clock arrival at the port budget's reference register. Not
-       met in full; open.
+     - The slack table of the ECO record (``runs/top_eco.rst``): on the
+       final layout the beam ready paths lost 5.6 ps at the slow corner
+       (+17.8 to +12.2 ps at the flow's extraction). On an earlier layout
+       1.2 ps of the loss came from the tap's pin and the rest from a later
+       clock arrival at the port budget's reference register. Not met in
+       full; open.
    * - E4
      - serious
      - A record taken only with completed frames never shows the stall that
@@ -372,8 +373,8 @@ findings R9 to R13.
      - Every handed-off Liberty carries the outline as its area.
      - ``make handoff`` compares each Liberty's area with its LEF's size;
        ``make test-handoff`` (a Liberty with the cells' area fails). Both
-       passed on 1.0's layout and on 1.1's final layout (15 Liberty files
-       within 0.01 um2 of their abstract's outline).
+       passed on 1.0's layout and on 1.1's final layout (commit 0090b89, 15
+       Liberty files within 0.01 um2 of their abstract's outline).
    * - R10
      - moderate
      - The block's timing model covered mode func only, so the chip had no
@@ -381,8 +382,8 @@ findings R9 to R13.
      - A model for every mode and corner, each compared with the block's
        timing in that mode at every port.
      - ``make handoff-models``: 12 models within 2 ps of the netlist on
-       1.0's layout, and on 1.1's final layout (largest difference 0.74 ps,
-       at ``rst_n`` in shift at the typical corner).
+       1.0's layout, and on 1.1's final layout (commit 0090b89, largest
+       difference 0.18 ps, at ``rst_n`` in shift at the slow corner).
    * - R11
      - moderate
      - Neither level carried spare cells, so any change after tapeout needs
@@ -396,21 +397,19 @@ findings R9 to R13.
      - ``runs/signoff.csv`` held the top's cell area and wire length from
        before the centre-line straps.
      - A run with ``--record`` of each final layout, with the file committed.
-     - The ECO's whole run with ``--record`` on its second layout (commit
-       fa37acf, ``runs/top_eco_signoff.rst``), whose 20 figures
-       ``runs/signoff.csv`` now holds. The final layout differs from it
-       only in the finish stage's repair (12 buffers and 2 resized cells in
-       place of 13 and 2) and in its supply connections. The 1.0 rows stand
-       as the release run of 1.0 recorded them. The layout of commit
-       f344a47, which joins new flops to other scan enable copies, adds 898
-       cells, and its run with ``--record`` has not been made: open.
+     - The ECO's whole run with ``--record`` on its final layout (commit
+       0090b89, ``runs/top_eco_signoff.rst``, section "Final layout"), whose
+       figures ``runs/signoff.csv`` now holds. The lane's layout is that of
+       1.0, and its rows stand as the release run of 1.0 recorded them; its
+       run in the same build passed the record check against them.
    * - R13
      - moderate
      - The command's DRC deck and its mutants were judged on one draw only:
        40 of the lane's 198 windows and 453 of the top's 2,262.
      - Runs of ``drc`` and ``mutants`` with seeds 1, 2 and 3 at both levels.
      - ``runs/drc_seeds.rst``: the lane's three draws ran; the top's have
-       not run on the ECO's layout and are open.
+       not run on the ECO's final layout and are open. The final layout's
+       whole run drew the default windows (453 of 2,262) with no violation.
 
 Mutants the bench cannot catch
 ------------------------------

@@ -23,8 +23,8 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 `top_signoff_eco`_     top    lane            sign-off, open   +44.0     0        +9.9     0         0      5,526.2
 `top_ir_centre`_       top    lane            sign-off, part   +16.0     0        +9.9     0         n/a    5,459.1
 `clean_signoff_2`_     top    lane            sign-off, pass   +16.0     0        +9.9     0         0      5,459.1
-`top_eco`_             top    lane            ECO, finish      +12.8     0        +8.3     0         0      5,549.1
-`top_eco_signoff`_     top    lane            sign-off, fail   +9.9      0        +7.8     0         0      5,549.2
+`top_eco`_             top    lane            ECO, finish      +12.2     0        +8.3     0         0      5,564.2
+`top_eco_signoff`_     top    lane            sign-off, fail   +10.7     0        +8.1     0         0      5,564.2
 `clean_signoff_3`_     top    lane            sign-off, open   +10.4     0        +7.8      0         0      5,549.1
 `lane_first_route`_    lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
 `lane_port_buffers`_   lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
@@ -60,11 +60,12 @@ from the release run's slow parasitics, read with the stand-alone
 constraints of mode func.
 
 ``top_eco`` is release 1.1, the ECO of the routed 1.0 top, at the flow's own
-extraction (its final layout, commit e717397), and ``top_eco_signoff`` the
-sign-off command's whole runs on its first layout and its second (commit
-fa37acf, whose figures the row gives), in the working build, and its partial
-runs on later layouts, the last on that of commit abcab91, which passes
-electrical.
+extraction (its final layout, commit 35f1ca6), and ``top_eco_signoff`` the
+sign-off command's runs on its layouts in the working build: the row gives
+the whole run with ``--record`` on the final layout (commit 0090b89), whose
+figures ``signoff.csv`` holds for ``pss_top_eco``, and which failed only on
+a stale pending row. The area column of both rows is the command's cell
+area.
 
 ``clean_signoff_3`` is the first run of release 1.1 from a clean checkout
 (commit 3ef7f24): the lane passed, the ECO was open on electrical and on the

@@ -1,12 +1,93 @@
 Release 1.1: the sign-off command on the ECO
 ============================================
 
-The command ran whole on two layouts of the ECO, both in the working build:
-the first layout (commit e9be834), stopped before its end, and the second
-(commit fa37acf), with ``--record``. Parts of it then ran on the final
-layout (commit e717397), which differs from the second by the finish
-stage's repairs and its supply connections. The second and final layouts
-come first below.
+The command ran whole on three layouts of the ECO, all in the working build:
+the first layout (commit e9be834), stopped before its end, the second
+(commit fa37acf) and the final one (commit 0090b89, the layout of commit
+35f1ca6), both with ``--record``. Parts of it ran on the layouts between.
+The final layout comes first below.
+
+Final layout
+------------
+
+The final layout patches the changed registers in place and routes in
+rounds (``runs/top_eco.rst``). ``signoff run signoff/pss_top_eco.toml
+--record -j 12`` ran on it from 23:11, beside a run of the lane's
+configuration (``-j 3``), which gave SIGNOFF PASS with 29 checks passed.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 475 s
+   PASS  frozen       5 of 5 items passed, 697 s
+   PASS  mutants      2 of 2 items passed, 908 s
+   PASS  electrical   37 of 37 items passed, 5156 s
+   PASS  slack        87 of 87 items passed, 5159 s
+   PASS  drc          3 of 3 items passed, 5453 s
+   PASS  ir           2 of 2 items passed, 7926 s
+   PASS  routing      6 of 6 items passed, 8651 s
+   FAIL  goals        9 of 10 items passed, 0 s
+           fail pending/nets_rerouted: nothing fails under the pending row pss_top_eco:goals:nets_rerouted: remove the row
+   figures: ... cell_area_um2=5564.2 wire_length_um=9.0788e+05 power_mw=320.84 period_ns=0.909 setup_slack_ns=0.010678 hold_slack_ns=0.008109 ...
+   SIGNOFF FAIL pss_top_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, record
+
+Beside the frozen figures (750 cells added, none removed, moved or resized,
+1,119 nets rerouted), the run read:
+
+==========================  ====================================
+Figure                      Final layout
+==========================  ====================================
+Setup slack, worst          +10.7 ps
+Hold slack, worst           +8.1 ps
+Worst slew                  0.2294 ns (``max_cap57117/A``, SS)
+Power, MBIST workload       320.84 mW
+Static IR drop              1.566% VDD, 1.484% VSS
+Cell area, wire length      5,564.2 um2, 907,884 um
+Nets rerouted               1,119 (goal at most 1,200)
+==========================  ====================================
+
+Every check but goals passed, and every goal passed too (nets rerouted
+1,119 of 1,200, cells added 750 of 1,000, removed 0, moved 0). The goals
+check failed only on the pending row of the rerouted nets, which the
+command read at the run's start and which the same commit then removed,
+since the DEF count (``runs/top_eco.rst``) already gave 1,119. The run is
+therefore no SIGNOFF PASS. ``signoff run signoff/pss_top_eco.toml --only
+bench,placement,frozen,goals`` with the pending list empty then read:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 201 s
+   PASS  placement    4 of 4 items passed, 285 s
+   PASS  frozen       5 of 5 items passed, 447 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PARTIAL pss_top_eco (not signed off): 4 passed; not run: ...
+
+A whole run with the empty pending list, such as the release run, must
+still show SIGNOFF PASS.
+
+The mutants that survived the draw (18, 21 and 109) are those of the
+earlier runs, which the design review record lists. ``runs/signoff.csv``
+now holds this run's figures of ``pss_top_eco``.
+
+The project checks that read only the final netlists then passed
+(``make check-scan-shift check-reset-x check-mbist-netlist test-sim-mbist
+CHECK_LEVEL=eco``): scan shift through 88 chains, reset X on the RTL and
+both netlists (12 top and 4 lane outputs known), the block BIST through
+the TAP, which read IDCODE 0x2505_3001, passed 80 macros and found only the
+planted cell, and the 6 bad-input tests of the BIST simulation. The checks
+that read both levels' sign-off reports (flat timing and the layout targets
+with the summed drop) were not run in this build. ``make handoff`` then
+wrote every view of the final layout from this run's parasitics and
+checked it, and its 28 bad-input tests passed:
+
+.. code-block:: text
+
+   handoff_lef: PASS build/handoff/pss_top.lef
+   handoff_model: PASS pss_top shift slow: model less netlist slack, input setup 268 ports, largest -0.18 ps (rst_n), ...
+   handoff_model: PASS 15 Liberty files give the outline of their abstract within 0.01 um2
+   handoff_sdc: PASS pss_top func slow: setup WNS 10.547 / 10.547 ps, hold WNS 25.570 / 25.570 ps, 29262 endpoints and 2872 port paths within 0.0002 ps
+   handoff_sdc: PASS pss_top func fast: setup WNS 218.689 / 218.689 ps, hold WNS 8.128 / 8.128 ps, 29262 endpoints and 2872 port paths within 0.0002 ps
+   handoff_scan: PASS 88 chains: 72 through the lanes (407 to 408 flops), 16 in the top (375 to 399 flops), ...
+   handoff_tap: PASS 7 rows of a 4-bit instruction register agree with the document, ...
 
 Scan enable fix
 ---------------
