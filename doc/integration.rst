@@ -76,9 +76,9 @@ At power-up, assert all three with every clock running and hold them for at
 least 20 cycles of the slowest clock you run. No release order is required;
 the testbench releases ``trst_n``, then ``presetn``, then ``rst_n``. After the
 core reset, ``pix_ready`` rises only once the APB side has delivered a
-snapshot with the enable set, about 40 core cycles after both resets are
-released. Each reset alone has the effect that the interface description
-gives.
+snapshot with the enable set, 11 to 71 core cycles after the release of
+``rst_n`` (the interface description gives the cases under Resets). Each
+reset alone has the effect that the interface description gives.
 
 Modes
 -----
@@ -86,15 +86,20 @@ Modes
 =========  ==============  ===========  ===================================================
 Mode       ``test_mode``   ``scan_en``  Use
 =========  ==============  ===========  ===================================================
-func       0               0            Streaming; APB and TAP live
-mbist      0               0            Memory BIST through the TAP; the macros leave the
-                                        data path while a run waits or runs
+func       0               0            Streaming, with APB and TAP live
+mbist      0               0            Memory BIST through the TAP. The macros leave the
+                                        data path only while a run runs
 shift      1               1            Scan shift at 10 ns on ``clk`` and ``pclk``
-capture    1               0            Scan capture at speed on ``clk``
+capture    1               0            Scan capture at speed on ``clk``, with ``rst_n`` = 1
+                                        and ``presetn`` = 1 as a required test constraint
 =========  ==============  ===========  ===================================================
 
-In test mode the reset synchronizers are bypassed, so ``rst_n`` and
-``presetn`` act as scanned data, and every clock gate is open.
+In test mode the reset synchronizers are bypassed and every clock gate is
+open. ``rst_n`` and ``presetn`` act as scanned data in shift only. At-speed
+capture is timed with both held at 1, because the reset path does not meet
+909 ps, so set up your ATPG to hold them at 1 from launch to capture. A
+pattern that toggles a reset between launch and capture can fail good parts.
+The mode settings in ``pss_top_scan_chains.csv`` say the same.
 
 Scan
 ----

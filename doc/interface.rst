@@ -19,9 +19,10 @@ pix_ready      out  Register output. A beat is accepted on a rising edge of ``cl
 =============  ===  ==============================================================
 
 ``pix_ready`` is low while the core is in reset, until the core has a
-snapshot with ``CTRL.enable`` set, while a frame waits to complete, while
-MBIST waits or runs, and after a stop or pause until the restart rules of the
-specification are met. It falls on the edge that accepts:
+snapshot with ``CTRL.enable`` set, while a frame waits to complete, while an
+MBIST run waits (once the frame in progress has ended) and while it runs, and
+after a stop or pause until the restart rules of the specification are met.
+It falls on the edge that accepts:
 
 - the last beat of a row that is a replay point of any lane, and
 - the last beat of the frame.
@@ -36,7 +37,8 @@ Beam links
 ============  ===  ==============================================================
 Port          Dir  Behaviour
 ============  ===  ==============================================================
-beamK_valid   out  Register output, gated low at once by the core reset
+beamK_valid   out  Register output. Stays high until the beat is taken, except
+                   that the core reset drops it at once
 beamK_data    out  Register output, sixteen pixels
 beamK_ready   in   A beat is taken on a rising edge where valid and ready are high
 ============  ===  ==============================================================
@@ -51,11 +53,11 @@ is taken on edge ``n + 12`` when ready is high there, provided no link has
 held ready low since the last restart. All eight links then present it in the
 same cycle.
 
-Backpressure. When any link holds ready low, the splitter stops issuing after
-beats in flight reach the link slices, and ``pix_ready`` falls. The other
-links keep delivering what they hold. Nothing is lost or reordered. Issue
-restarts only after every link has drained, so every link returns to the
-12-cycle latency.
+Backpressure. When a link holds ready low, beats go on entering its slices
+until they are full, then the splitter stops issuing and ``pix_ready`` falls.
+The other links keep delivering what they hold. Nothing is lost or
+reordered. Issue restarts only after every link has drained, so every link
+returns to the 12-cycle latency.
 
 APB
 ---
@@ -71,9 +73,11 @@ Address     Name      Type  Fields                                  Reset
 0x000       ID        RO    31:0 0x5053_0110                        0x5053_0110
 0x004       CTRL      RW    0 enable                                0
 0x008       STATUS    RO    0 this snapshot starts a frame,          0
-                            1 MBIST waiting or running,
+                            1 MBIST waiting or running when
+                            the core took this snapshot,
                             2 enable in this snapshot,
-                            31:16 frames completed (wraps)
+                            31:16 frames completed since the
+                            core's reset (wraps)
 0x00C       LINKS     RO    7:0 link K refused a beat in the last   0
                             completed frame,
                             15:8 link K holds a refused beat now
@@ -100,13 +104,26 @@ idle: after a core reset, after every completed frame, and repeatedly while
 the snapshot says disabled. So a setting written during a frame applies from
 the next frame on, and never to a beat already accepted.
 
+STATUS and LINKS bits 7:0 take a handshake's values at its end, 20 to 30 ns
+after the core took the snapshot, so after ``pix_ready`` has risen for the
+frame that the snapshot starts. STATUS bit 0 is set exactly when that
+snapshot started a frame, and bit 1 shows the MBIST state from which the
+core decided it.
+
+While the splitter is idle and disabled, the handshake repeats every 60 ns.
+After a write of ``CTRL.enable`` = 1, ``pix_ready`` rises on the 15th to 71st
+rising edge of ``clk`` after the ``pclk`` edge that completes the write,
+depending on where in that cycle the write falls (at 909 ps and 10 ns, and
+the 71st only in a band of phases a few picoseconds wide).
+
 =====================================================  ===========================================
 Requests that meet                                     Outcome
 =====================================================  ===========================================
 A write completes on the ``pclk`` edge where the        The snapshot holds the value before the
 shadow copy is taken                                    write; the write applies from the next one
 Two writes during one frame                            The later value applies at the next frame
-STATUS read during a handshake                         The value of the previous handshake
+STATUS read during a handshake                         The value of the previous handshake,
+                                                       until this one ends
 A write during an APB reset                            Not taken (``apb_ready`` low)
 =====================================================  ===========================================
 
@@ -162,9 +179,8 @@ A stall that lasts past the end of a frame             The frame does not comple
                                                        the previous frame's record and bit ``8+K``
                                                        stays high while link K refuses
 Core reset in mid-frame with a refusal recorded        The window and the record clear and bits
-                                                       15:8 fall. Bits 7:0 read 0 from the first
-                                                       handshake after release, which ends about
-                                                       40 core cycles after it
+                                                       15:8 fall. Bits 7:0 read 0 once the first
+                                                       handshake after release has ended
 APB reset in mid-frame with a refusal recorded         LINKS reads 0 after release. Bits 15:8
                                                        are live again in a read whose setup phase
                                                        ends on the third ``pclk`` edge after
@@ -178,9 +194,11 @@ TAP
 ---
 
 IEEE 1149.1, 4-bit instruction register, no boundary-scan register. ``tdo``
-and ``tdo_en`` change on the falling edge of ``tck``; ``tdo_en`` is high in
-Shift-IR and Shift-DR. ``trst_n`` resets the controller at once and releases
-it without delay, so hold ``tms`` high while you release it.
+and ``tdo_en`` change on the falling edge of ``tck``, and ``tdo_en`` is high
+in Shift-IR and Shift-DR. ``trst_n`` resets the controller at once, drops
+``tdo_en`` at once and releases the controller without delay, so hold ``tms``
+high while you release it. Test-Logic-Reset reached by TMS keeps the held
+MBIST answer, and only ``trst_n`` clears it.
 
 ============  ====  ======  ================================================================
 Instruction   Code  Length  Data register
@@ -199,12 +217,14 @@ The instruction register captures 0001.
 MBIST commands
 ~~~~~~~~~~~~~~
 
-Each Update-DR of MBIST_CMD sends one command to the core. The core answers
-within 8 core cycles of receiving it (after the record sweep at the end of a
-run, about 80 more), and the TAP holds the answer for MBIST_RESULT. Spend at
-least 8 TCK cycles in Run-Test/Idle between Update-DR and Capture-DR of
-MBIST_RESULT. A command shifted in while the previous one is still being
-answered is dropped.
+Each Update-DR of MBIST_CMD sends one command to the core, which takes it
+within three core cycles of the falling edge of TCK in Update-DR. This decides
+whether a start meets a frame that is starting. The core answers within 8
+core cycles of taking it (after the record sweep at the end of a run, about
+80 more), and the TAP holds the answer for MBIST_RESULT. Spend at least 8 TCK
+cycles in Run-Test/Idle between Update-DR and Capture-DR of MBIST_RESULT. A
+command shifted in while the previous one is still being answered is
+dropped.
 
 ======  ====================================================================
 Bits    MBIST_RESULT
@@ -218,8 +238,9 @@ Bits    MBIST_RESULT
 26      Record: done
 27      Every record of every lane passed (state done only)
 31:28   0
-47:32   Core cycles of the last run, from its start to done or to the stop of
-        an aborted run, saturating at 65,535
+47:32   Core cycles of the last run, from its start to the last lane's done
+        (8,715 for a whole run) or to the stop of an aborted run, saturating
+        at 65,535
 ======  ====================================================================
 
 Lane macros 0 to 7 are the boundary macros (bank 0 low and high of pair 0,
@@ -234,12 +255,31 @@ Start while a frame is in progress                 Records cleared, state waitin
                                                    has completed and every stage is empty
 Start while waiting or running                     Ignored; the answer shows the state
 Start after done or aborted                        A new run, records cleared at once
+Start while a snapshot handshake is open           If the core takes the start before the
+                                                   edge on which it takes the snapshot, no
+                                                   frame starts, STATUS bit 1 = 1 and bit
+                                                   0 = 0, and the run starts. If it takes it
+                                                   on that edge or later, the frame starts and
+                                                   the run waits for its end, as for a start
+                                                   during a frame
 Record read before done                            done = 0, so never a pass
-``trst_n`` or Test-Logic-Reset while waiting or    State aborted; records whose test had not
-running                                            ended show aborted; macros back to the data
-                                                   path; streaming resumes
-Core reset at any time                             State idle, records cleared
+``trst_n`` or Test-Logic-Reset while waiting or    State aborted. Records whose test had
+running                                            started and not ended show aborted. After
+                                                   an abort while waiting they stay cleared.
+                                                   Macros back to the data path, streaming
+                                                   resumes
+Core reset at any time                             State idle, records and cycles field
+                                                   cleared
+Core reset while a command's handshake is open,    The command is not carried out after the
+or a command sent during the core reset            reset, and nothing starts. MBIST_RESULT
+                                                   reads 0 (state idle, select 0), unless the
+                                                   TAP took the answer before the reset
 =================================================  ==========================================
+
+A TAP reset that stops a run near its end leaves some records done. An abort
+whose cycles field reads 8,709 or more leaves the 256-word macros' records
+(macros 0 to 7) done, and one of 2,181 or more the 64-word macros' records
+(8 and 9). Below these the records show aborted.
 
 Resets
 ------
@@ -248,9 +288,16 @@ Resets
 Reset       Seen at the ports
 ==========  =================================================================================
 rst_n       ``pix_ready`` and every ``beamK_valid`` fall at once and stay low until after
-            release; beats in flight are lost. After release ``pix_ready`` rises only when
-            a snapshot with enable set has arrived (about 40 core cycles), and the next
-            accepted beat starts a new frame. MBIST reads idle. The link record clears.
+            release, and beats in flight are lost. After release ``pix_ready`` rises only
+            when a snapshot with enable set has arrived, and the next accepted beat
+            starts a new frame. With no snapshot handshake open at the reset it rises on
+            the 35th to 46th rising edge of ``clk`` after the release. A reset that meets
+            an open handshake gives the 11th to the 71st edge. The APB side can answer
+            the request from before the reset as soon as the new one rises, or, where
+            its acknowledge is still up, the core waits for it to fall and a second
+            handshake follows. These counts hold at 909 ps and 10 ns, and 46 and 71 occur
+            only in bands of phases a few picoseconds wide. MBIST reads idle. The link
+            record clears.
 presetn     ``apb_ready`` falls at once; registers read their reset values after release.
             LINKS reads 0.
             Streaming continues to the end of the current frame, then stops, because the

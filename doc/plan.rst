@@ -148,9 +148,14 @@ cycles, where ``m`` is the number of rows replayed at that point, ``D`` the
 drain from the pause to the resume (18 cycles: the last replay beat leaves the
 beam output slice 12 cycles after the merge, its empty flag takes two
 registers to reach the splitter, and four drained cycles are required), and
-``G`` the gap between frames (45 to 55 cycles: the drain and the snapshot
-handshake, whose length depends on the phase of ``pclk``). The long-run row rate of every link is ``F / T`` rows
-a cycle. The workload run prints ``T``, ``D`` and the rate it measured.
+``G`` the gap between frames (45 to 56 cycles: the drain and the snapshot
+handshake). A replay point at the frame's last beat adds ``64*m`` only,
+because ``G`` already holds the drain at the frame's end. ``G`` depends on
+the phase of ``pclk``, because the request and the acknowledge each cross a
+two-flop synchronizer and 10 ns is 11.0011 periods of 909 ps. It reaches 56
+only in a band of phases a few picoseconds wide. The long-run row rate of
+every link is ``F / T`` rows a cycle. The workload run prints ``T``, ``D``
+and the rate it measured.
 
 Pipeline and latency
 --------------------
@@ -304,7 +309,8 @@ Mode       clk      pclk   tck     Case analysis
 =========  =======  =====  ======  =========================================================
 func       909 ps   10 ns  40 ns   ``test_mode`` = 0, ``scan_en`` = 0
 shift      10 ns    10 ns  40 ns   ``test_mode`` = 1, ``scan_en`` = 1
-capture    909 ps   10 ns  40 ns   ``test_mode`` = 1, ``scan_en`` = 0
+capture    909 ps   10 ns  40 ns   ``test_mode`` = 1, ``scan_en`` = 0, ``rst_n`` = 1,
+                                   ``presetn`` = 1
 mbist      909 ps   10 ns  40 ns   ``test_mode`` = 0, ``scan_en`` = 0, BIST muxes selected
 =========  =======  =====  ======  =========================================================
 
@@ -314,7 +320,10 @@ Resets
 ``rst_n`` (core) and ``presetn`` (APB) each have a synchronizer of two
 non-scan flip-flops with an asynchronous reset, so the domain enters reset at
 once and leaves it on its own clock. In test mode the pin bypasses the
-synchronizer. Flip-flops behind a synchronizer use a synchronous reset,
+synchronizer, and the resets act as scanned data in shift only. At-speed
+capture is timed with ``rst_n`` and ``presetn`` held at 1, because the reset
+path does not meet 909 ps, so holding both at 1 is a required test constraint
+of capture. Flip-flops behind a synchronizer use a synchronous reset,
 because ASAP7's scan flip-flops have none. ``pix_ready``, every beam valid and
 ``apb_ready`` are gated by the synchronizer output, so they drop as soon as the
 reset asserts, and no port accepts a transfer while the logic behind it is in
@@ -335,8 +344,12 @@ rst_n       The splitter, the lanes, the links, the MBIST controller and the cor
             both handshakes return to reset. Beats in flight are lost. The core's
             snapshot is cleared, so ``pix_ready`` stays low until a new snapshot has
             arrived, and the next accepted beat is beat 0 of row 0 of a new frame.
-            MBIST records are cleared and the MBIST state reads idle. APB registers
-            and the TAP are unchanged.
+            The core raises its next snapshot request only once it has seen
+            ``snap_ack`` low, so an acknowledge left up from before the reset is never
+            taken as the answer to a new request. The MBIST state reads idle, and the
+            records and the cycles field are cleared. A command handshake open across
+            the reset, or a command sent during it, is completed without being acted
+            on (see `TAP`_). APB registers and the TAP are unchanged.
 presetn     The APB registers return to their reset values and ``apb_ready`` is low.
             The core keeps its snapshot and the frame in progress runs to its end. No
             new snapshot is taken until the APB domain has left reset, and the next one
@@ -352,25 +365,52 @@ Configuration snapshot
 Software writes the configuration over APB into holding registers. The core
 works from a snapshot, which it takes only while the splitter is idle: after
 its own reset, and after each frame has completed (its last beat accepted,
-every replay done, and every stage of the top and the lanes empty). A frame
-starts when a snapshot arrives with ``CTRL.enable`` set and no MBIST run is
-waiting. While the snapshot says disabled, the core requests a new one as soon
-as the last has arrived. So the configuration of a frame, and the ``cfg_*``
-inputs of the lanes, never change while a beat of a frame is in the block.
+every replay done, and every stage of the top and the lanes empty). A frame starts exactly when the
+snapshot has ``CTRL.enable`` set and no MBIST run is waiting or running on
+the core edge that takes it. While the snapshot says disabled, the core
+requests a new one as soon as the last has arrived. So the configuration of a
+frame, and the ``cfg_*`` inputs of the lanes, never change while a beat of a
+frame is in the block.
 
 The snapshot crosses from ``pclk`` to ``clk`` by a four-phase level handshake:
 
-1. The core raises ``snap_req`` and holds its status word stable.
+1. The core raises ``snap_req``.
 2. The APB side sees ``snap_req`` through a synchronizer, copies the holding
-   registers into a shadow register and the core's status word into
-   ``STATUS``, and raises ``snap_ack``.
+   registers into a shadow register and raises ``snap_ack``.
 3. The core sees ``snap_ack`` through a synchronizer, copies the shadow into
-   its snapshot and lowers ``snap_req``.
-4. The APB side lowers ``snap_ack``, and the core waits until it sees it low.
+   its snapshot and lowers ``snap_req``. On the same edge it samples whether
+   an MBIST run is waiting or running, and decides from that one sample
+   whether the snapshot starts a frame. It holds the sample and the decision
+   in its status word until the next snapshot.
+4. The APB side sees ``snap_req`` low, lowers ``snap_ack`` and, on the same
+   ``pclk`` edge, copies the core's status word into ``STATUS`` and the link
+   record into ``LINKS`` bits 7:0. The core waits until it sees ``snap_ack``
+   low.
 
 The shadow has no reset and changes only in step 2, so an APB reset in the
 middle of a handshake never gives the core a mixture of old and new values.
-A handshake takes about 50 core cycles.
+
+At 909 ps and 10 ns the steps take:
+
+=====================================  ==============================================
+From                                   To
+=====================================  ==============================================
+``snap_req`` rises                     ``snap_ack`` rises on the third ``pclk`` edge
+                                       after it (20 to 30 ns)
+``snap_ack`` rises                     The core takes the snapshot on the third
+                                       ``clk`` edge after it, and ``pix_ready`` rises
+                                       on the next edge when a frame starts
+The core takes the snapshot            ``snap_ack`` falls and ``STATUS`` changes on
+                                       the third ``pclk`` edge after it (20 to 30 ns)
+``snap_ack`` falls                     The next request can rise on the fourth
+                                       ``clk`` edge after it
+=====================================  ==============================================
+
+So ``STATUS`` takes a snapshot's word after the frame that the snapshot
+starts has begun, and while the splitter stays idle the handshake repeats
+every 60 ns, six ``pclk`` periods. After a core reset the splitter is idle on
+the ninth ``clk`` edge after the release of ``rst_n``, and the first request
+rises on that edge if ``snap_ack`` is low.
 
 APB registers
 ~~~~~~~~~~~~~
@@ -386,9 +426,11 @@ Address     Name      Type  Fields                               Reset
 0x000       ID        RO    31:0 block identifier                0x5053_0110
 0x004       CTRL      RW    0 enable                             0
 0x008       STATUS    RO    0 this snapshot starts a frame,      0
-                            1 MBIST waiting or running,
+                            1 MBIST run waiting or running
+                            when the core took this snapshot,
                             2 ``CTRL.enable`` in this snapshot,
-                            31:16 frames completed
+                            31:16 frames completed since the
+                            core's reset (wraps)
 0x00C       LINKS     RO    7:0 links that refused a beat in     0
                             the last completed frame,
                             15:8 links holding a refused beat
@@ -403,7 +445,9 @@ Address     Name      Type  Fields                               Reset
 check sees the pair that will take effect. Reserved bits are ignored on write
 and read as 0. STATUS is the core's status word of the last snapshot
 handshake, which runs continuously while the splitter is idle and once at the
-start of each frame, so it describes the moment of that handshake.
+start of each frame, so it describes the moment the core took that snapshot.
+Bits 0 and 1 come from the same sample as the core's frame start decision,
+so they always agree with it.
 
 Link refusals
 ~~~~~~~~~~~~~
@@ -428,9 +472,14 @@ into ``pclk`` for each link. The writer can read which link holds the frame
 before it recovers with a core reset, which clears the record.
 
 Release 1.0 (ID 0x5053_0100, IDCODE 0x1505_3001) has no LINKS register and
-gives the writer no record of a refusal. Release 1.1 changes nothing else at
-the ports, in the lanes or in the other registers. It is built as an ECO of
-the routed 1.0 top, described under `Release 1.1 ECO`_.
+gives the writer no record of a refusal. It also carries two faults that
+release 1.1 mends. In 1.0, STATUS bits 0 and 1 can disagree with the frame
+start, because STATUS holds the MBIST state of the moment the request rose
+and the frame start uses the state at the acknowledge. And a core reset
+during an open MBIST command handshake carries the command out again after
+the reset. Release 1.1 changes nothing else at the ports, in the lanes or in
+the other registers. It is built as an ECO of the routed 1.0 top, described
+under `Release 1.1 ECO`_.
 
 Test
 ----
@@ -503,8 +552,9 @@ idle and the macros are connected to their engines. When every lane is done,
 the macros return to the data path, and the controller steps through the ten
 records of every lane (about 80 cycles) to form the all-pass flag while the
 state still reads running. A start command while waiting or running is
-ignored. If ``bist_run`` falls in the last two cycles of a lane's run, that
-lane's records show done and none shows aborted.
+ignored. A TAP reset that stops a run near its end leaves the records of the
+macros that had finished done. The interface description gives the
+thresholds in MBIST_RESULT's cycles field.
 
 ==========  ====  =================================================================
 State       Code  Meaning
@@ -540,12 +590,22 @@ left 0 for the chip's integrator to assign.
 
 Every Update-DR of MBIST_CMD sends one command to the core by a four-phase
 level handshake (``cmd_req`` on ``tck``, ``cmd_ack`` on ``clk``). The core
-takes the select, acts on the start bit, and returns a response 8 cycles
-later, which the TAP holds for MBIST_RESULT. A command shifted in while the
-previous handshake is still busy is dropped. MBIST_CMD captures 0 at
-Capture-DR, and the held response reads 0 after ``trst_n``. To read a record, shift a command with start 0 and the
-macro's select, spend at least 8 TCK cycles in Run-Test/Idle, then shift out
-MBIST_RESULT.
+takes the command within three core cycles of the falling edge of TCK in
+Update-DR, acts on the start bit, and returns a response 8 cycles later,
+which the TAP holds for MBIST_RESULT. A command shifted in while the previous
+handshake is still busy is dropped. MBIST_CMD captures 0 at Capture-DR, and
+the held response reads 0 after ``trst_n``. To read a record, shift a command
+with start 0 and the macro's select, spend at least 8 TCK cycles in
+Run-Test/Idle, then shift out MBIST_RESULT.
+
+After a core reset the controller acts only on a request that rises after it
+has seen ``cmd_req`` low. A handshake open across the reset, including a
+command sent while the core is in reset, is completed without being acted on.
+The controller answers it after the reset with its state, so the answer reads
+0 (state idle, select, record and cycles field 0), and starts nothing. Only
+where the TAP took the answer before the reset does it keep that answer. The
+synchronizers of ``cmd_req`` and of ``snap_ack`` have no reset, so that the
+core sees the level left from before the reset.
 
 ======  ================================================================
 Bits    MBIST_RESULT field
@@ -555,8 +615,8 @@ Bits    MBIST_RESULT field
 26:10   Record of the selected macro
 27      Every record passed (meaningful in state done)
 31:28   0
-47:32   Core cycles of the last run, from its start to done, or to the stop
-        of an aborted run
+47:32   Core cycles of the last run, from its start to the last lane's done
+        (8,715 for a whole run), or to the stop of an aborted run
 ======  ================================================================
 
 Selects that name no macro (macro field above 9) return a record of zeros.
