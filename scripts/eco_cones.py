@@ -119,6 +119,31 @@ def is_register(cell):
     return re.match(r"^(DFF|SDF|DHL|DLL|ASYNC)", cell) is not None
 
 
+def match_renamed(old_instances, instances):
+    """Give each new register that replaces an old one of another type the old one's name.
+
+    Synthesis names a flip-flop after its register and the type that it inferred ($_SDFF_PP0_, $_DFF_P_), so a
+    register that loses its reset returns under a new name. The routed database keeps the old one.
+    """
+    def base(name):
+        return name.split("$_")[0] if "$_" in name else None
+
+    old_only = {}
+    for name, (cell, _) in old_instances.items():
+        if is_register(cell) and name not in instances and base(name):
+            old_only.setdefault(base(name), []).append(name)
+    renamed = {}
+    for name, (cell, _) in instances.items():
+        if is_register(cell) and name not in old_instances and base(name) in old_only:
+            if len(old_only[base(name)]) != 1:
+                sys.exit(f"eco_cones: {name} could replace any of {', '.join(old_only[base(name)])}")
+            renamed[name] = old_only[base(name)][0]
+    taken = sorted(renamed.values())
+    if len(set(taken)) != len(taken):
+        sys.exit(f"eco_cones: two new registers replace one old register among {', '.join(taken)}")
+    return {renamed.get(name, name): value for name, value in instances.items()}, renamed
+
+
 class Cones:
     """Values of the nets under random leaf values, cut at registers, ports, macros and constants.
 
@@ -224,8 +249,13 @@ def main():
     args = parser.parse_args()
 
     liberty = liberty_outputs(args.lib)
-    old = Cones(*read_netlist(args.old, args.top), liberty, args.width, args.seed).register_inputs()
-    new = Cones(*read_netlist(args.new, args.top), liberty, args.width, args.seed).register_inputs()
+    old_instances, old_aliases, old_ports = read_netlist(args.old, args.top)
+    instances, aliases, ports = read_netlist(args.new, args.top)
+    instances, renamed = match_renamed(old_instances, instances)
+    for name in sorted(renamed):
+        print(f"eco_cones: {name} replaces {renamed[name]} and keeps its name")
+    old = Cones(old_instances, old_aliases, old_ports, liberty, args.width, args.seed).register_inputs()
+    new = Cones(instances, aliases, ports, liberty, args.width, args.seed).register_inputs()
 
     added = sorted(set(new) - set(old))
     removed = sorted(set(old) - set(new))

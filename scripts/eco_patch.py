@@ -5,7 +5,10 @@ An added register comes with a copy of its fan-in cone from the new netlist. A c
 cone and is patched as D = old D XOR delta, where delta = f_new XOR f_old over the same leaves (registers by
 name, ports, lane pins, constants). The two cones are written out as one small module (--write-delta), which
 synthesis makes small; the edits then bring in its gates and one XOR gate a register, each beside the register
-that it serves, after a check by random simulation that old D XOR delta is the new cone's function.
+that it serves, after a check by random simulation that old D XOR delta is the new cone's function. A
+synchronizer stage instead takes a copy of its new cone, so that no patch logic stands in front of it, and a
+register whose D gate has the same function in both netlists keeps that gate, whose changed inputs are taken
+from copies of the new netlist's nets.
 """
 
 import argparse
@@ -144,8 +147,9 @@ def main():
     liberty = eco_cones.liberty_outputs(args.lib)
     outputs, functions = liberty
     instances, aliases, ports = eco_cones.read_netlist(args.netlist, args.top)
-    new_values = eco_cones.Cones(instances, aliases, ports, liberty, 1024, 1)
     old_instances, old_aliases, old_ports = eco_cones.read_netlist(args.old, args.top)
+    instances, _ = eco_cones.match_renamed(old_instances, instances)
+    new_values = eco_cones.Cones(instances, aliases, ports, liberty, 1024, 1)
     old_values = eco_cones.Cones(old_instances, old_aliases, old_ports, liberty, 1024, 1)
     driver = {}
     for name, (cell, pins) in instances.items():
@@ -175,6 +179,45 @@ def main():
     for name in changed:
         if name not in old_instances or "D" not in old_instances[name][1] or "D" not in instances[name][1]:
             sys.exit(f"eco_patch: changed register {name} has no D pin in both netlists")
+
+    # Rewire synchronizer stages to a copy of their new cone
+    # No patch logic may stand between a synchronizer's input and its stages, so such a register takes its new
+    # cone whole and the old gates in front of it are swept.
+    rewired = [name for name in changed if re.search(r"\.stage[12]\$", name)]
+    changed = [name for name in changed if name not in rewired]
+
+    # Reconnect the D gate of a register that the new netlist drives by a gate of the same function
+    # Where only some inputs of that gate changed (a capture enable, say), taking those inputs from the new
+    # netlist's nets gives the new function with no patch logic at the register.
+    def family(cell):
+        return re.sub(r"_ASAP7_75t_[A-Z]+$", "", cell)
+
+    old_loads = {}
+    for gate, (cell, pins) in old_instances.items():
+        for pin, net in pins.items():
+            if not eco_cones.is_output(outputs, cell, pin):
+                key = old_values.resolve(net)
+                old_loads[key] = old_loads.get(key, 0) + 1
+    gate_edits = {}
+    for name in changed:
+        old_d = old_values.resolve(old_instances[name][1]["D"])
+        new_d = new_values.resolve(instances[name][1]["D"])
+        if old_d not in old_values.driver or new_d not in new_values.driver or old_loads.get(old_d) != 1:
+            continue
+        old_gate, old_pin = old_values.driver[old_d]
+        new_gate, new_pin = new_values.driver[new_d]
+        old_cell, old_pins = old_instances[old_gate]
+        new_cell, new_pins = instances[new_gate]
+        if eco_cones.is_register(old_cell) or family(old_cell) != family(new_cell) or old_pin != new_pin:
+            continue
+        inputs = [pin for pin in new_pins if not eco_cones.is_output(outputs, new_cell, pin)]
+        if sorted(inputs) != sorted(pin for pin in old_pins if not eco_cones.is_output(outputs, old_cell, pin)):
+            continue
+        moved = [pin for pin in inputs
+                 if old_values.value(old_pins[pin]) != new_values.value(new_pins[pin])]
+        if moved:
+            gate_edits[name] = (old_gate, moved, new_gate)
+    changed = [name for name in changed if name not in gate_edits]
 
     # The module of old D XOR new D over the leaves, for synthesis to make small
     module, module_inputs, module_outputs = delta_module(changed, old_instances, old_values, instances, new_values,
@@ -284,7 +327,13 @@ def main():
                 continue
             lines.append(f"pin\t{db_name(name)}\t{pin}\t{reference(net)}")
 
-    # Copy every gate of the added registers' cones, each once
+    for name in rewired:
+        lines.append(f"pin\t{db_name(name)}\tD\t{reference(instances[name][1]['D'])}")
+    for name, (old_gate, moved, new_gate) in sorted(gate_edits.items()):
+        for pin in moved:
+            lines.append(f"pin\t{db_name(old_gate)}\t{pin}\t{reference(instances[new_gate][1][pin])}")
+
+    # Copy every gate of the added and rewired registers' cones, each once
     done = 0
     while done < len(gates):
         name = gates[done]
@@ -303,6 +352,14 @@ def main():
     for port in delta_ports:
         if port not in module_inputs and port not in module_outputs.values():
             sys.exit(f"eco_patch: {args.delta_netlist} has a port {port} that the module lacks")
+
+    # Keep the D of a register whose delta synthesis made constant 0
+    # eco_cones.py also flags a cone whose leaves differ while its function does not.
+    for name in list(changed):
+        net = delta_values.resolve(module_outputs[name])
+        if delta_values.value(net) == 0 and not delta_values.support[net]:
+            print(f"eco_patch: {name}: the delta is constant 0, so the register keeps its D")
+            changed.remove(name)
 
     def leaf_reference(key):
         kind, what = key.split(":", 1)
@@ -390,6 +447,16 @@ def main():
         check_delta.memo[port] = check_new.leaf(key)
         check_delta.support[port] = frozenset([key])
     failed = []
+    for name, (old_gate, moved, new_gate) in sorted(gate_edits.items()):
+        old_pins = old_instances[old_gate][1]
+        new_pins = instances[new_gate][1]
+        kept = [pin for pin in new_pins if pin in old_pins and pin not in moved
+                and not eco_cones.is_output(outputs, instances[new_gate][0], pin)]
+        differ = sum(bin(check_old.value(old_pins[pin]) ^ check_new.value(new_pins[pin])).count("1") for pin in kept)
+        print(f"eco_patch: {name}: gate {old_gate} takes {len(moved)} of its inputs from the new netlist, "
+              f"the others differ from it in {differ} patterns")
+        if differ or not moved:
+            failed.append(name)
     for name in changed:
         old_d = check_old.value(old_instances[name][1]["D"])
         new_d = check_new.value(instances[name][1]["D"])
@@ -406,13 +473,14 @@ def main():
     # Gates first, then flops, then the pins and the places
     ordered = [line for line in lines if line.startswith(("gate", "flop"))]
     ordered += [line for line in lines if line.startswith("pin")]
-    ordered += [f"changed\t{db_name(name)}" for name in changed]
+    ordered += [f"changed\t{db_name(name)}" for name in rewired + changed]
     for cell, names in served.items():
         ordered += [f"beside\t{cell}\t{db_name(name)}" for name in names]
     with open(args.out, "w") as handle:
         handle.write("\n".join(ordered) + "\n")
     print(f"eco_patch: {len(added)} added registers with {len(gates)} cone gates; {len(changed)} changed registers "
           f"patched by {len(changed)} XOR gates and a delta of {len(delta_gates)} gates; "
+          f"{len(gate_edits)} registers' D gates reconnected; {len(rewired)} synchronizer stages rewired; "
           f"{len(new_nets)} new nets, written to {args.out}")
 
 

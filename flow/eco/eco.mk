@@ -115,7 +115,7 @@ $(TOP_ECO)/route.stamp: $(TOP_ECO)/eco.stamp FORCE
 
 # Time the routed ECO, repair its new cells if they miss and route again, then fill
 # Each pass that repairs writes the design for another route step; the last pass may not repair.
-ECO_FINISH_PASSES := 3
+ECO_FINISH_PASSES := 5
 $(TOP_ECO)/finish.stamp: $(TOP_ECO)/route.stamp FORCE
 	@mkdir -p $(TOP_ECO)/finish
 	@$(STAMP) $@ --inputs $(TOP_ECO)/route/pss_top.odb $(TOP_ECO)/eco/cells_added.txt flow/eco/finish.tcl \

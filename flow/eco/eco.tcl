@@ -249,10 +249,21 @@ proc logic_place {net} {
 }
 
 # Gather each cell's anchors in the start layout and its neighbours among the new cells
+# A start cell whose pins the edits reconnect has a place already.
+set created_names [dict create]
+foreach name $created {
+  dict set created_names $name 1
+}
 set existing [dict create]
 foreach connection $connections {
   lassign $connection name pin reference
   set kind [lindex [split $reference :] 0]
+  if {![dict exists $created_names $name]} {
+    if {$kind in {flop macro port net dnet}} {
+      dict set existing $reference [existing_net $reference]
+    }
+    continue
+  }
   if {$kind in {flop macro port net dnet}} {
     set net [existing_net $reference]
     dict set existing $reference $net
@@ -270,17 +281,16 @@ foreach connection $connections {
   }
 }
 
-# A changed register's new cone ends at that register
-foreach name $changed {
-  set register [find_cell $name]
-  foreach connection $connections {
-    lassign $connection cell pin reference
-    if {$cell eq $name && [string match new:* $reference]} {
-      foreach other [dict get $new_nets [lindex [split $reference :] 1]] {
-        if {[dict exists $anchors [lindex $other 0]]} {
-          dict lappend anchors [lindex $other 0] [centre $register]
-        }
-      }
+# A new cone that ends at a start cell (a changed register, or a gate in front of one) is drawn to that cell
+foreach connection $connections {
+  lassign $connection cell pin reference
+  if {[dict exists $created_names $cell] || ![string match new:* $reference]} {
+    continue
+  }
+  set start_cell [find_cell $cell]
+  foreach other [dict get $new_nets [lindex [split $reference :] 1]] {
+    if {[dict exists $anchors [lindex $other 0]]} {
+      dict lappend anchors [lindex $other 0] [centre $start_cell]
     }
   }
 }
@@ -712,16 +722,21 @@ foreach connection $connections {
   set kind [lindex [split $reference :] 0]
   set what [join [lrange [split $reference :] 1 end] :]
   set inst [find_cell $name]
+  if {[dict exists $place $name]} {
+    set spot [dict get $place $name]
+  } else {
+    set spot [centre $inst]
+  }
   if {$kind eq "new"} {
     set net [$block findNet $what]
   } elseif {$kind eq "clock"} {
-    lappend clock_sinks [list [find_pin $inst $pin] $what [dict get $place $name]]
+    lappend clock_sinks [list [find_pin $inst $pin] $what $spot]
     continue
   } elseif {$kind eq "tie"} {
     set tie [odb::dbInst_create $block [$db findMaster [expr {$what ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]] eco_tie_$tie_count]
     set net [odb::dbNet_create $block eco_tie_${tie_count}_net]
     [$tie findITerm [expr {$what ? "H" : "L"}]] connect $net
-    dict set place eco_tie_$tie_count [dict get $place $name]
+    dict set place eco_tie_$tie_count $spot
     lappend created eco_tie_$tie_count
     incr tie_count
   } elseif {[dict exists $taps $reference]} {
@@ -729,13 +744,16 @@ foreach connection $connections {
   } elseif {$kind eq "dnet"} {
     set net [dict get $existing $reference]
   } else {
-    set net [nearest_copy [dict get $existing $reference] [dict get $place $name]]
+    set net [nearest_copy [dict get $existing $reference] $spot]
   }
   set term [find_pin $inst $pin]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   if {[$term getNet] ne "NULL"} {
     $term disconnect
   }
   $term connect $net
+  $inst setDoNotTouch $held
 }
 
 # Join the new flops to the scan enable, each on the nearest copy with room under the slew limit
