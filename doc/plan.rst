@@ -344,9 +344,7 @@ rst_n       The splitter, the lanes, the links, the MBIST controller and the cor
             both handshakes return to reset. Beats in flight are lost. The core's
             snapshot is cleared, so ``pix_ready`` stays low until a new snapshot has
             arrived, and the next accepted beat is beat 0 of row 0 of a new frame.
-            The core raises its next snapshot request only once it has seen
-            ``snap_ack`` low, so an acknowledge left up from before the reset is never
-            taken as the answer to a new request. The MBIST state reads idle, and the
+            The MBIST state reads idle, and the
             records and the cycles field are cleared. A command handshake open across
             the reset, or a command sent during it, is completed without being acted
             on (see `TAP`_). APB registers and the TAP are unchanged.
@@ -598,14 +596,15 @@ the held response reads 0 after ``trst_n``. To read a record, shift a command
 with start 0 and the macro's select, spend at least 8 TCK cycles in
 Run-Test/Idle, then shift out MBIST_RESULT.
 
-After a core reset the controller acts only on a request that rises after it
-has seen ``cmd_req`` low. A handshake open across the reset, including a
-command sent while the core is in reset, is completed without being acted on.
-The controller answers it after the reset with its state, so the answer reads
-0 (state idle, select, record and cycles field 0), and starts nothing. Only
-where the TAP took the answer before the reset does it keep that answer. The
-synchronizers of ``cmd_req`` and of ``snap_ack`` have no reset, so that the
-core sees the level left from before the reset.
+The controller leaves a core reset as if it were settling a command. A
+request that it sees on the first core edge after the release, which is a
+handshake open across the reset or a command sent while the core is in reset,
+is completed without being acted on. The controller answers it with its state
+after the reset, so the answer reads 0 (state idle, select, record and cycles
+field 0), and starts nothing. With no request open it returns to idle at once.
+Only where the TAP took the answer before the reset does it keep that answer.
+The synchronizer of ``cmd_req`` has no reset, so that the controller sees the
+level left from before the reset.
 
 ======  ================================================================
 Bits    MBIST_RESULT field
@@ -803,27 +802,36 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
 1. Synthesis builds the patched top with the 1.0 script and lane view.
 2. ``scripts/eco_cones.py`` evaluates every register's fan-in cone in the 1.0
    and 1.1 netlists under the same random values at the registers, ports and
-   lane pins, and lists the registers that are new (49) or whose cone changed
-   (19: APB read data bits 15:0, the APB error flag, and TAP data register
-   bits 28 and 29, which capture the new IDCODE).
+   lane pins, and lists the registers that are new (50) or whose cone changed.
+   A register that synthesis names after another flip-flop type, because it
+   lost its reset, keeps its 1.0 name. The changed registers are STATUS
+   (taken in step 4 of the handshake), APB read data bits 15:0, the APB error
+   flag, TAP data register bits 28 and 29 (the new IDCODE), the snapshot's
+   MBIST sample, and the MBIST controller's command state, acknowledge and
+   request synchronizer.
 3. ``scripts/eco_patch.py`` lists the gates of the new registers' cones in
    the 1.1 netlist, down to registers, ports, lane pins and the reset
    bypasses, which the layout rebuilt and which are referred to by their
-   synthesized net. A changed register keeps its old cone and is patched as
-   D = old D XOR delta: the script writes old D XOR new D of the changed
-   registers over the cones' leaves as one module, synthesis makes it small
-   (``synthesize_logic`` in ``tools/tools.mk``, 31 gates for all 19), and the
-   script checks by random simulation that old D XOR delta is the new cone
-   on every changed register before it writes the edits. The old D net is
-   referred to as the net on the register's D pin at the start
+   synthesized net. A changed register keeps its cells. Where its D gate has
+   the same function in both netlists (every STATUS bit), only the gate's
+   changed inputs move, to copies of the 1.1 netlist's nets. A synchronizer
+   stage takes its new input directly, so that no patch logic stands in front
+   of it. Every other changed register is patched as D = old D XOR delta:
+   the script writes old D XOR new D of these registers over the cones'
+   leaves as one module, synthesis makes it small (``synthesize_logic`` in
+   ``tools/tools.mk``), and a register whose delta comes out constant 0 keeps
+   its D. The script checks by random simulation that every patched or
+   reconnected register computes its new cone before it writes the edits. The
+   old D net is referred to as the net on the register's D pin at the start
    (``dnet:``); the 1.0 sign-off proved its function equal to the RTL.
 4. The layout script removes the fillers, locks every start cell, creates the
    cones' gates, the patches' gates and the new flops as scan flops,
    connects each leaf to the nearest buffered copy of its signal, and puts
-   each patch gate beside the registers that it serves. No old gate is
-   removed: the old cones stay, read by the XOR gates, and the sweep of
-   gates that no longer drive a load finds none. Each beam ready input gets
-   a buffer of its own on the port net at its pin, so that the start's input
+   each patch gate beside the registers that it serves. The old cones stay,
+   read by the XOR gates, and the sweep of gates that no longer drive a load
+   removes only the reset gates in front of the two synchronizer stages. Each
+   beam ready input gets a buffer of its own on the port net at its pin, so
+   that the start's input
    buffers, which carry the top's worst setup paths, get no new load. Each
    other new cell starts at the mean place of the cells that it connects,
    and each ``link_refused`` flop beside its link's ``main_valid`` register.
