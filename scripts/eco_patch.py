@@ -141,6 +141,8 @@ def main():
     parser.add_argument("--delta-netlist", help="the module as synthesis built it")
     parser.add_argument("--check-width", type=int, default=1 << 18, help="random patterns of the patch's check")
     parser.add_argument("--check-seed", type=int, default=2)
+    parser.add_argument("--start-def", required=True,
+                        help="the routed database as DEF, whose gates a reconnection must find as synthesized")
     parser.add_argument("--out", help="the edits")
     args = parser.parse_args()
 
@@ -189,8 +191,53 @@ def main():
     # Reconnect the D gate of a register that the new netlist drives by a gate of the same function
     # Where only some inputs of that gate changed (a capture enable, say), taking those inputs from the new
     # netlist's nets gives the new function with no patch logic at the register.
+    def normal_net(net):
+        return eco_cones.normal(net).replace("\\", "")
+
     def family(cell):
         return re.sub(r"_ASAP7_75t_[A-Z]+$", "", cell)
+
+    # The routed database's input nets of each gate, by pin, and the buffers that the layout put in
+    # The layout may swap like pins or rebuild a gate's inputs, so a gate is reconnected only where every input
+    # pin still reads its synthesized net, directly or through buffers.
+    start_pins = {}
+    start_driver = {}
+    start_masters = {}
+    with open(args.start_def) as handle:
+        section = None
+        for line in handle:
+            if line.startswith(("COMPONENTS ", "NETS ")):
+                section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section == "COMPONENTS":
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+                if match:
+                    start_masters[match.group(1).replace("\\", "")] = match.group(2)
+            elif section == "NETS":
+                match = re.match(r"\s*-\s+(\S+)", line)
+                if match:
+                    net = match.group(1).replace("\\", "")
+                for cell, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line):
+                    cell = cell.replace("\\", "")
+                    start_pins[(cell, pin)] = net
+                    if pin == "Y" and re.match(r"^(BUF|HB)", start_masters.get(cell, "")):
+                        start_driver[net] = cell
+    if not start_pins or not start_masters:
+        sys.exit(f"eco_patch: no cells or net connections read from {args.start_def}")
+
+    def reads(cell, pin, net):
+        """Whether a pin of the routed database reads a net of the synthesized netlist, through buffers or not."""
+        found = start_pins.get((cell, pin))
+        for _ in range(32):
+            if found == net:
+                return True
+            if found not in start_driver:
+                return False
+            found = start_pins.get((start_driver[found], "A"))
+        return False
 
     old_loads = {}
     for gate, (cell, pins) in old_instances.items():
@@ -212,6 +259,10 @@ def main():
             continue
         inputs = [pin for pin in new_pins if not eco_cones.is_output(outputs, new_cell, pin)]
         if sorted(inputs) != sorted(pin for pin in old_pins if not eco_cones.is_output(outputs, old_cell, pin)):
+            continue
+        as_built = [reads(old_gate, pin, normal_net(old_pins[pin])) for pin in inputs]
+        if not all(as_built):
+            print(f"eco_patch: {name}: gate {old_gate} has other input nets in {args.start_def}, so it is patched")
             continue
         moved = [pin for pin in inputs
                  if old_values.value(old_pins[pin]) != new_values.value(new_pins[pin])]
