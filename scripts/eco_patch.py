@@ -380,9 +380,24 @@ def main():
 
     for name in rewired:
         lines.append(f"pin\t{db_name(name)}\tD\t{reference(instances[name][1]['D'])}")
+    # Take a moved input from a start net of the same function where the database has one, else from a copy
+    start_nets = set(start_pins.values())
+    old_by_value = {}
+    for net, (gate, _) in sorted(old_values.driver.items()):
+        cell = old_instances[gate][0]
+        if eco_cones.is_register(cell) or cell.startswith(("pss_lane", "ICG")) or net not in start_nets:
+            continue
+        old_by_value.setdefault(old_values.value(net), net)
+    reused = []
     for name, (old_gate, moved, new_gate) in sorted(gate_edits.items()):
         for pin in moved:
-            lines.append(f"pin\t{db_name(old_gate)}\t{pin}\t{reference(instances[new_gate][1][pin])}")
+            net = resolve(instances[new_gate][1][pin])
+            old = old_by_value.get(new_values.value(net)) if net in driver else None
+            if old and not eco_cones.is_register(instances[driver[net][0]][0]):
+                reused.append((old, net))
+                lines.append(f"pin\t{db_name(old_gate)}\t{pin}\tnet:{old}")
+            else:
+                lines.append(f"pin\t{db_name(old_gate)}\t{pin}\t{reference(net)}")
 
     # Copy every gate of the added and rewired registers' cones, each once
     done = 0
@@ -498,6 +513,11 @@ def main():
         check_delta.memo[port] = check_new.leaf(key)
         check_delta.support[port] = frozenset([key])
     failed = []
+    for old, net in sorted(set(reused)):
+        differ = bin(check_old.value(old) ^ check_new.value(net)).count("1")
+        print(f"eco_patch: start net {old} stands for {net}, differing in {differ} patterns")
+        if differ:
+            failed.append(old)
     for name, (old_gate, moved, new_gate) in sorted(gate_edits.items()):
         old_pins = old_instances[old_gate][1]
         new_pins = instances[new_gate][1]

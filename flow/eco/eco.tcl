@@ -1085,7 +1085,7 @@ set_false_path -setup -to $start_ends
 puts "eco: [llength $start_ends] start endpoints left out of the setup repair"
 # Size only, since a buffer on the estimate costs two nets and moves the held wires around it, and the
 # finish stage buffers what the extracted wires still miss
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
+repair_timing -setup -setup_margin $eco_setup_margin -sequence {size swap vt_swap}
 unset_path_exceptions -setup -to $start_ends
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
