@@ -273,7 +273,10 @@ Core reset at any time                             State idle, records and cycle
 Core reset while a command's handshake is open,    The command is not carried out after the
 or a command sent during the core reset            reset, and nothing starts. MBIST_RESULT
                                                    reads 0 (state idle, select 0), unless the
-                                                   TAP took the answer before the reset
+                                                   TAP took the answer before the reset. A
+                                                   command sent within a few core cycles of
+                                                   the release may be carried out, as one
+                                                   sent after it
 =================================================  ==========================================
 
 A TAP reset that stops a run near its end leaves some records done. An abort

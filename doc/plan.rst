@@ -602,6 +602,9 @@ handshake open across the reset or a command sent while the core is in reset,
 is completed without being acted on. The controller answers it with its state
 after the reset, so the answer reads 0 (state idle, select, record and cycles
 field 0), and starts nothing. With no request open it returns to idle at once.
+A command sent within a few core cycles of the release reaches the controller
+through its synchronizer only after that edge, and is carried out as one
+sent after the reset.
 Only where the TAP took the answer before the reset does it keep that answer.
 The synchronizer of ``cmd_req`` has no reset, so that the controller sees the
 level left from before the reset.
@@ -813,10 +816,13 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
    the 1.1 netlist, down to registers, ports, lane pins and the reset
    bypasses, which the layout rebuilt and which are referred to by their
    synthesized net. A changed register keeps its cells. Where its D gate has
-   the same function in both netlists (every STATUS bit), only the gate's
-   changed inputs move, to copies of the 1.1 netlist's nets. A synchronizer
-   stage takes its new input directly, so that no patch logic stands in front
-   of it. Every other changed register is patched as D = old D XOR delta:
+   the same function in both netlists and every input pin of the routed
+   database still reads its synthesized net, directly or through buffers
+   (29 of STATUS's 32 bits), only the gate's changed inputs move, to start
+   nets of the same function where the database has them, else to copies of
+   the 1.1 netlist's nets. A synchronizer stage takes its new input
+   directly, so that no patch logic stands in front of it. Every other
+   changed register is patched as D = old D XOR delta:
    the script writes old D XOR new D of these registers over the cones'
    leaves as one module, synthesis makes it small (``synthesize_logic`` in
    ``tools/tools.mk``), and a register whose delta comes out constant 0 keeps
@@ -831,8 +837,8 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
    read by the XOR gates, and the sweep of gates that no longer drive a load
    removes only the reset gates in front of the two synchronizer stages. Each
    beam ready input gets a buffer of its own on the port net at its pin, so
-   that the start's input
-   buffers, which carry the top's worst setup paths, get no new load. Each
+   that the start's input buffers, which carry the top's worst setup paths,
+   get no new load. Each
    other new cell starts at the mean place of the cells that it connects,
    and each ``link_refused`` flop beside its link's ``main_valid`` register.
 5. Each new flop takes the clock leaf whose buffer is nearest, and joins a
@@ -841,8 +847,9 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
 6. Spare cells go into eight groups where the top's logic lies (see the
    integration notes).
 7. The legalizer places the new cells. Repairs then run with every start cell
-   and every unchanged start net held by dont_touch, so they size and buffer
-   only the new logic.
+   and every unchanged start net held by dont_touch, so they change only the
+   new logic. Setup is repaired here by sizing alone, on the placement's
+   estimate, and buffers for setup come only in the finish stage.
 8. The wires of every net whose pins changed are removed, and the router
    routes them with every other start wire held as fixed shapes. It routes
    in rounds, and each round that finds pins shut in, or leaves violations,
@@ -850,12 +857,12 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
    violations for the next. In the finish stage the extracted wires are
    timed, the scan enable tree is read with ``scan_en`` free, new cells and
    any net over a limit are repaired with every start cell held, the changed
-   nets are routed again in the same way, and fillers and supply connections
-   follow. The GDS is merged as for 1.0.
+   nets are routed again in the same way, for up to five passes, and fillers
+   and supply connections follow. The GDS is merged as for 1.0.
 
 Its sign-off configuration ``signoff/pss_top_eco.toml`` has the same limits
 as the top, a ``[frozen]`` table that keeps the 1.0 pins, outline, placement
-and clock tree except for the added flops, the spares and the new clock leaf
-buffers, and goals on the cells added, removed and moved and the nets
-rerouted.
+and clock tree except for the added flops, the spares, the new clock leaf
+buffers and the two swept reset gates, and goals on the cells added (at most
+1,000), removed (150), moved (0) and the nets rerouted (1,200).
 
