@@ -26,6 +26,8 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 `top_eco`_             top    lane            ECO, finish      +12.2     0        +8.3     0         0      5,564.2
 `top_eco_signoff`_     top    lane            sign-off, fail   +10.7     0        +8.1     0         0      5,564.2
 `clean_signoff_3`_     top    lane            sign-off, open   +10.4     0        +7.8      0         0      5,549.1
+`top_eco_mend`_        top    lane            ECO, finish      +10.6     0        +8.6     0         0      5,565.2
+`top_eco_mend`_        top    lane            sign-off, fail   +8.5      0        +8.1     0         0      5,565.2
 `lane_first_route`_    lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
 `lane_port_buffers`_   lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
 `lane_signoff`_        lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
@@ -48,6 +50,7 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 .. _top_eco: top_eco.rst
 .. _top_eco_signoff: top_eco_signoff.rst
 .. _clean_signoff_3: clean_signoff_3.rst
+.. _top_eco_mend: top_eco_mend.rst
 .. _lane_first_route: lane_first_route.rst
 .. _lane_port_buffers: lane_port_buffers.rst
 .. _lane_signoff: lane_signoff.rst
@@ -66,6 +69,12 @@ the whole run with ``--record`` on the final layout (commit 0090b89), whose
 figures ``signoff.csv`` holds for ``pss_top_eco``, and which failed only on
 a stale pending row. The area column of both rows is the command's cell
 area.
+
+``top_eco_mend`` is release 1.1 with the mend of the MBIST controller's
+edges, the same ECO on the routed 1.0 top with the patched registers of
+STATUS and the MBIST controller added (commit 703c2b8), at the flow's own
+extraction. Its second row is the sign-off command's whole run on it with
+``--record``, whose figures ``signoff.csv`` now holds for ``pss_top_eco``.
 
 ``clean_signoff_3`` is the first run of release 1.1 from a clean checkout
 (commit 3ef7f24): the lane passed, the ECO was open on electrical and on the
