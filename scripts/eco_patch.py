@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Write the edits that bring a new netlist's changes into a routed database.
 
-An added register comes with a copy of its fan-in cone from the new netlist. A changed register keeps its old
+An added register comes with a copy of its fan-in cone from the new netlist, in which a net that the routed
+database already carries with the same function is read instead of copied, and the new netlist's buffers are
+left out. A changed register keeps its old
 cone and is patched as D = old D XOR delta, where delta = f_new XOR f_old over the same leaves (registers by
 name, ports, lane pins, constants). The two cones are written out as one small module (--write-delta), which
 synthesis makes small; the edits then bring in its gates and one XOR gate a register, each beside the register
@@ -325,6 +327,33 @@ def main():
 
     lines = []
 
+    # The start nets by function: a gate output of the old netlist that the routed database still holds by name
+    # A constant has no driver worth reading, so none stands for one.
+    start_nets = set(start_pins.values())
+    old_by_value = {}
+    for net, (gate, _) in sorted(old_values.driver.items()):
+        cell = old_instances[gate][0]
+        if eco_cones.is_register(cell) or cell.startswith(("pss_lane", "ICG")) or net not in start_nets:
+            continue
+        value = old_values.value(net)
+        if value in (0, old_values.mask):
+            continue
+        old_by_value.setdefault(value, []).append(net)
+    reused = []
+
+    # A start net stands for a new one only where the two agree on the check's wider random patterns as well
+    check_new = eco_cones.Cones(instances, aliases, ports, liberty, args.check_width, args.check_seed)
+    check_old = eco_cones.Cones(old_instances, old_aliases, old_ports, liberty, args.check_width, args.check_seed)
+
+    # A start net that a beam ready input reaches lies on the top's worst setup paths, where a new load costs
+    # picoseconds, so such a net is copied and reads the input through a buffer of its own.
+    def start_net(net):
+        value = new_values.value(net)
+        for key in new_values.support[new_values.resolve(net)]:
+            if re.match(r"^port:beam\d+_ready$", key):
+                return None
+        return [old for old in old_by_value.get(value, []) if check_old.value(old) == check_new.value(net)]
+
     # Reference a net of the new netlist by what the database holds for it
     gates = []
     gate_set = set()
@@ -356,6 +385,14 @@ def main():
         source = reset_source(name)
         if source:
             return source
+        # Synthesis buffered the new netlist for its own loads, and the layout buffers the copies for theirs
+        if functions.get((cell, pin)) == "A":
+            return reference(instances[name][1]["A"])
+        # A start net of the same function serves in place of a copy of the gate and its cone
+        olds = start_net(net)
+        if olds:
+            reused.extend((old, net) for old in olds)
+            return "net:" + ",".join(olds)
         if name not in gate_set:
             gate_set.add(name)
             gates.append(name)
@@ -381,21 +418,13 @@ def main():
     for name in rewired:
         lines.append(f"pin\t{db_name(name)}\tD\t{reference(instances[name][1]['D'])}")
     # Take a moved input from a start net of the same function where the database has one, else from a copy
-    start_nets = set(start_pins.values())
-    old_by_value = {}
-    for net, (gate, _) in sorted(old_values.driver.items()):
-        cell = old_instances[gate][0]
-        if eco_cones.is_register(cell) or cell.startswith(("pss_lane", "ICG")) or net not in start_nets:
-            continue
-        old_by_value.setdefault(old_values.value(net), net)
-    reused = []
     for name, (old_gate, moved, new_gate) in sorted(gate_edits.items()):
         for pin in moved:
             net = resolve(instances[new_gate][1][pin])
-            old = old_by_value.get(new_values.value(net)) if net in driver else None
-            if old and not eco_cones.is_register(instances[driver[net][0]][0]):
-                reused.append((old, net))
-                lines.append(f"pin\t{db_name(old_gate)}\t{pin}\tnet:{old}")
+            olds = start_net(net) if net in driver else []
+            if olds and not eco_cones.is_register(instances[driver[net][0]][0]):
+                reused.extend((old, net) for old in olds)
+                lines.append(f"pin\t{db_name(old_gate)}\t{pin}\tnet:{','.join(olds)}")
             else:
                 lines.append(f"pin\t{db_name(old_gate)}\t{pin}\t{reference(net)}")
 
@@ -505,8 +534,6 @@ def main():
 
     # Check the patch by random simulation: old D XOR delta must be the new cone on every changed register
     # The same seed gives a leaf the same values in every netlist, so the delta's inputs take their leaves' values.
-    check_new = eco_cones.Cones(instances, aliases, ports, liberty, args.check_width, args.check_seed)
-    check_old = eco_cones.Cones(old_instances, old_aliases, old_ports, liberty, args.check_width, args.check_seed)
     check_delta = eco_cones.Cones(delta_instances, delta_aliases, delta_ports, liberty, args.check_width,
                                   args.check_seed)
     for port, key in module_inputs.items():

@@ -207,19 +207,23 @@ proc existing_net {reference} {
       return [$term getNet]
     }
     net {
-      # A net of the synthesized netlist, taken ahead of any port buffer that it ends in
-      set net [$block findNet $what]
-      if {$net eq "NULL"} {
-        error "eco: the database has no net $what"
-      }
-      while {[llength [$net getBTerms]] && [$net getFirstOutput] ne "NULL"} {
-        set buffer [[$net getFirstOutput] getInst]
-        if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
-          break
+      # Nets of the synthesized netlist of one function, each taken ahead of any port buffer that it ends in
+      set nets {}
+      foreach name [split $what ,] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "eco: the database has no net $name"
         }
-        set net [[$buffer findITerm A] getNet]
+        while {[llength [$net getBTerms]] && [$net getFirstOutput] ne "NULL"} {
+          set buffer [[$net getFirstOutput] getInst]
+          if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+            break
+          }
+          set net [[$buffer findITerm A] getNet]
+        }
+        lappend nets $net
       }
-      return $net
+      return $nets
     }
   }
   error "eco: unknown reference $reference"
@@ -265,8 +269,8 @@ foreach connection $connections {
     continue
   }
   if {$kind in {flop macro port net dnet}} {
-    set net [existing_net $reference]
-    dict set existing $reference $net
+    dict set existing $reference [existing_net $reference]
+    set net [lindex [dict get $existing $reference] 0]
     if {$kind eq "port"} {
       dict lappend anchors $name [logic_place $net]
     } else {
@@ -329,6 +333,79 @@ foreach name $created {
     dict set explicit $name [centre $register]
   }
 }
+
+# Put the snapshot's new registers beside its state register
+# Springs would leave them halfway to the link column, with the snapshot's request logic 330 um from the
+# registers whose capture it enables. Only the refusals, registered at their links, cross the core.
+set snapshot_state [find_cell "u_snapshot.state\\\[0\\\]\$_SDFFE_PP0P_"]
+foreach name $created {
+  if {[regexp {^u_snapshot\.(links_window|status_links|frame_ended|status_go)} $name]} {
+    dict set explicit $name [centre $snapshot_state]
+  }
+}
+
+# Put a cone that serves one placed register alone beside that register
+# Springs would draw its gates toward the far roots of the nets that they read, such as the core reset's, and
+# each refusal's gates then lay 200 um from their link, on a beam ready path.
+set owner [dict create]
+foreach name [dict keys $explicit] {
+  dict set owner $name $name
+}
+set loads_of [dict create]
+dict for {net pins} $new_nets {
+  foreach connection $pins {
+    lassign $connection cell pin
+    set direction [[[[find_cell $cell] getMaster] findMTerm $pin] getIoType]
+    if {$direction ne "OUTPUT"} {
+      dict lappend loads_of $net $cell
+    }
+  }
+}
+set grew 1
+while {$grew} {
+  set grew 0
+  foreach name $created {
+    if {[dict exists $owner $name]} {
+      continue
+    }
+    set owners {}
+    set private 1
+    dict for {net pins} $new_nets {
+      if {[lsearch -exact -index 0 $pins $name] < 0 || ![dict exists $loads_of $net]} {
+        continue
+      }
+      set driven 0
+      foreach connection $pins {
+        lassign $connection cell pin
+        if {$cell eq $name && [[[[find_cell $cell] getMaster] findMTerm $pin] getIoType] eq "OUTPUT"} {
+          set driven 1
+        }
+      }
+      if {!$driven} {
+        continue
+      }
+      foreach load [dict get $loads_of $net] {
+        if {![dict exists $owner $load]} {
+          set private 0
+          break
+        }
+        lappend owners [dict get $owner $load]
+      }
+    }
+    if {$private && [llength [lsort -unique $owners]] == 1} {
+      dict set owner $name [lindex $owners 0]
+      set grew 1
+    }
+  }
+}
+set private_gates 0
+dict for {name register} $owner {
+  if {![dict exists $explicit $name]} {
+    dict set explicit $name [dict get $explicit $register]
+    incr private_gates
+  }
+}
+puts "eco: $private_gates gates placed beside the one placed register that they serve"
 
 # Put each gate of a changed register's patch beside the registers that it serves
 # The patch (old D XOR delta) reads the old D net at the register and leaves that serve only the delta logic, so
@@ -433,10 +510,10 @@ proc copy_distance {copy spot} {
 }
 
 # Nearest copy of a buffered signal to a place, by the nearest pin on each copy
-proc nearest_copy {net spot} {
+proc nearest_copy {net spot {pairs 1}} {
   set best ""
   set best_distance 0
-  foreach copy [buffered_copies $net] {
+  foreach copy [buffered_copies $net $pairs] {
     set distance [copy_distance $copy $spot]
     if {$best eq "" || $distance < $best_distance} {
       set best $copy
@@ -744,7 +821,13 @@ foreach connection $connections {
   } elseif {$kind eq "dnet"} {
     set net [dict get $existing $reference]
   } else {
-    set net [nearest_copy [dict get $existing $reference] $spot]
+    set net ""
+    foreach candidate [dict get $existing $reference] {
+      set copy [nearest_copy $candidate $spot]
+      if {$net eq "" || [copy_distance $copy $spot] < [copy_distance $net $spot]} {
+        set net $copy
+      }
+    }
   }
   set term [find_pin $inst $pin]
   set held [$inst isDoNotTouch]
@@ -763,7 +846,7 @@ set enable_net [[$block findBTerm scan_en] getNet]
 set enable_joins [dict create]
 foreach {name master} $new_flops {
   set spot [dict get $place $name]
-  set nearest [nearest_copy $enable_net $spot]
+  set nearest [nearest_copy $enable_net $spot 0]
   set nearest_distance [copy_distance $nearest $spot]
   set best ""
   foreach copy [buffered_copies $enable_net] {
@@ -1064,7 +1147,8 @@ set eco_setup_margin 50
 # to the live synchronizers, 700 um long), so the repair keeps a margin for them. A margin of 150 ps took 333
 # buffers, a third of the cells that the ECO may add; the finish stage repairs what a smaller one leaves.
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.txt
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 set new_ends [dict create]
 foreach name [concat $created $changed] {
   dict set new_ends $name 1
@@ -1086,6 +1170,8 @@ puts "eco: [llength $start_ends] start endpoints left out of the setup repair"
 # Size only, since a buffer on the estimate costs two nets and moves the held wires around it, and the
 # finish stage buffers what the extracted wires still miss
 repair_timing -setup -setup_margin $eco_setup_margin -sequence {size swap vt_swap}
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -format full_clock_expanded > $reports/eco_setup.txt
 unset_path_exceptions -setup -to $start_ends
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

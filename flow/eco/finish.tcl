@@ -118,15 +118,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 free_scan_enable 1
-repair_design -slew_margin $slew_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 free_scan_enable 0
 # The timing repairs may buffer any net on a path that misses: a start scan path's hold can miss by the new
 # clock loads, and only a buffer on its start net mends it.
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-if {$setup_worst < 0} {
-  repair_timing -setup
+# Keep a margin on setup, since the command's extraction read the 1.0 top 2 ps worse than the flow's
+# Sizing comes first, and buffers only where sizing leaves a miss, so that few new nets are routed again.
+set finish_setup_margin 12
+if {$setup_worst < $finish_setup_margin} {
+  repair_timing -setup -setup_margin $finish_setup_margin -sequence {size swap vt_swap}
+  if {[sta::worst_slack -max] < $finish_setup_margin} {
+    repair_timing -setup -setup_margin $finish_setup_margin
+  }
 }
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 2
@@ -141,7 +147,17 @@ foreach inst [$block getInsts] {
     incr changes
   }
 }
-puts "finish: pass $pass repairs changed $changes cells"
+# A pin swap or a buffer taken out changes no cell's master but still takes up wires
+foreach net [$block getNets] {
+  set places {}
+  foreach term [$net getITerms] {
+    lappend places "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $places]} {
+    incr changes
+  }
+}
+puts "finish: pass $pass repairs changed $changes cells and nets"
 
 if {$changes} {
   if {$pass >= [flow_setting ECO_LAST_PASS]} {
@@ -213,6 +229,11 @@ if {$changes} {
   write_def $reports/repaired.def
   puts "finish: wrote $reports/repaired.def for the route stage"
   exit 0
+}
+
+# Stop on a miss that the repair of the new cells left
+if {$setup_worst < 0 || $hold_worst < 0 || $limits > 0} {
+  error "finish: pass $pass leaves setup $setup_worst ps, hold $hold_worst ps and $limits limit violations"
 }
 
 # Fill the rows again and join every cell to the supplies

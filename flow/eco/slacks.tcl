@@ -53,7 +53,8 @@ proc free_scan_enable {free} {
 }
 
 # The nets that carry one signal: a net and every net that buffers on it drive, port nets last
-proc buffered_copies {net} {
+# With pairs set, a net behind two inverters in a row counts as a copy too, as the layout's rebuffered trees have.
+proc buffered_copies {net {pairs 0}} {
   set copies [list $net]
   for {set index 0} {$index < [llength $copies]} {incr index} {
     foreach term [[lindex $copies $index] getITerms] {
@@ -61,12 +62,21 @@ proc buffered_copies {net} {
         continue
       }
       set inst [$term getInst]
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        continue
+      set master [[$inst getMaster] getName]
+      set outputs {}
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend outputs [[$inst findITerm Y] getNet]
+      } elseif {$pairs && [regexp {^INV} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        foreach second [[[$inst findITerm Y] getNet] getITerms] {
+          if {[$second isInputSignal] && [regexp {^INV} [[[$second getInst] getMaster] getName]]} {
+            lappend outputs [[[$second getInst] findITerm Y] getNet]
+          }
+        }
       }
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && [lsearch -exact $copies $output] < 0} {
-        lappend copies $output
+      foreach output $outputs {
+        if {$output ne "NULL" && [lsearch -exact $copies $output] < 0} {
+          lappend copies $output
+        }
       }
     }
   }
