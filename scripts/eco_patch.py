@@ -528,7 +528,7 @@ def main():
     for name in changed:
         cone = fan_in(module_outputs[name], set())
         cone_sizes[name] = len(cone)
-        for gate in cone:
+        for gate in sorted(cone):
             served.setdefault(delta_names[gate], []).append(name)
     lines += xor_lines
 
