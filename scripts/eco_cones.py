@@ -55,7 +55,7 @@ def read_netlist(path, top):
     in_top = False
     current = None
     with open(path) as handle:
-        for line in handle:
+        for line in plain_lines(handle):
             if line.startswith("module "):
                 in_top = line.split()[1].split("(")[0] == top
                 continue
@@ -102,6 +102,34 @@ def read_netlist(path, top):
     if not instances:
         sys.exit(f"eco_cones: no instance of module {top} in {path}")
     return instances, aliases, ports
+
+
+def plain_lines(handle):
+    """The lines of a netlist with one pin a line, as synthesis writes it.
+
+    The router writes an instance's first pin on its own line and closes it after the last; a physical cell
+    without pins (filler, tap) is left out.
+    """
+    pending = ""
+    for line in handle:
+        # A bus pin's list can run over several lines
+        if pending or (line.lstrip().startswith(".") and line.count("{") > line.count("}")):
+            pending += line.strip() if pending else line.rstrip()
+            if pending.count("{") > pending.count("}"):
+                continue
+            line = pending + "\n"
+            pending = ""
+        if re.match(r"^\s*[A-Za-z_][\w$]*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\)\s*;\s*$", line):
+            continue
+        found = re.match(r"^(\s*[A-Za-z_][\w$]*\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\()\s*(\..*)$", line)
+        if found and not line.lstrip().startswith(("module ", "input ", "output ", "inout ", "wire ", "assign ")):
+            yield found.group(1) + "\n"
+            line = found.group(2) + "\n"
+        if line.rstrip().endswith("));") and line.lstrip().startswith("."):
+            yield line.rstrip()[:-2] + "\n"
+            yield ");\n"
+            continue
+        yield line
 
 
 def normal(name):

@@ -145,6 +145,8 @@ def main():
     parser.add_argument("--check-seed", type=int, default=2)
     parser.add_argument("--start-def", required=True,
                         help="the routed database as DEF, whose gates a reconnection must find as synthesized")
+    parser.add_argument("--start-netlist", required=True,
+                        help="the routed database as a netlist, whose nets stand for new ones by their function there")
     parser.add_argument("--out", help="the edits")
     args = parser.parse_args()
 
@@ -327,16 +329,18 @@ def main():
 
     lines = []
 
-    # The start nets by function: a gate output of the old netlist that the routed database still holds by name
-    # A constant has no driver worth reading, so none stands for one.
-    start_nets = set(start_pins.values())
+    # The start nets by function, each a gate output of the routed database
+    # Functions are taken from the routed netlist, since the layout's repairs keep a synthesized net's name but
+    # not always its function: a rebuffered reset net there reads inverted. A constant is never read.
+    start_instances, start_aliases, start_ports = eco_cones.read_netlist(args.start_netlist, args.top)
+    start_values = eco_cones.Cones(start_instances, start_aliases, start_ports, liberty, 1024, 1)
     old_by_value = {}
-    for net, (gate, _) in sorted(old_values.driver.items()):
-        cell = old_instances[gate][0]
-        if eco_cones.is_register(cell) or cell.startswith(("pss_lane", "ICG")) or net not in start_nets:
+    for net, (gate, _) in sorted(start_values.driver.items()):
+        cell = start_instances[gate][0]
+        if eco_cones.is_register(cell) or cell.startswith(("pss_lane", "ICG", "TIE")):
             continue
-        value = old_values.value(net)
-        if value in (0, old_values.mask):
+        value = start_values.value(net)
+        if value in (0, start_values.mask):
             continue
         old_by_value.setdefault(value, []).append(net)
     reused = []
@@ -344,6 +348,8 @@ def main():
     # A start net stands for a new one only where the two agree on the check's wider random patterns as well
     check_new = eco_cones.Cones(instances, aliases, ports, liberty, args.check_width, args.check_seed)
     check_old = eco_cones.Cones(old_instances, old_aliases, old_ports, liberty, args.check_width, args.check_seed)
+    check_start = eco_cones.Cones(start_instances, start_aliases, start_ports, liberty, args.check_width,
+                                  args.check_seed)
 
     # A start net that a beam ready input reaches lies on the top's worst setup paths, where a new load costs
     # picoseconds, so such a net is copied and reads the input through a buffer of its own.
@@ -352,7 +358,7 @@ def main():
         for key in new_values.support[new_values.resolve(net)]:
             if re.match(r"^port:beam\d+_ready$", key):
                 return None
-        return [old for old in old_by_value.get(value, []) if check_old.value(old) == check_new.value(net)]
+        return [old for old in old_by_value.get(value, []) if check_start.value(old) == check_new.value(net)]
 
     # Reference a net of the new netlist by what the database holds for it
     gates = []
@@ -541,7 +547,7 @@ def main():
         check_delta.support[port] = frozenset([key])
     failed = []
     for old, net in sorted(set(reused)):
-        differ = bin(check_old.value(old) ^ check_new.value(net)).count("1")
+        differ = bin(check_start.value(old) ^ check_new.value(net)).count("1")
         print(f"eco_patch: start net {old} stands for {net}, differing in {differ} patterns")
         if differ:
             failed.append(old)

@@ -10,7 +10,8 @@ wiring. The routed nets' entries are then put back into the patched design.
           nets left to the router. A routed net stays ordinary, with its wiring, where the router must be free to
           move it: its M2 wiring comes within --margin of an M2 shape of a cell of --free-cells, or the free list
           names it, or its wiring on the pin layers lies over a pin that the list names as shut in or over the
-          pins and obstructions of a cell of --free-cells near a violation that the list names. A pin or
+          pins and obstructions of a cell of --free-cells near a violation that the list names, or, once a
+          violation is listed twice, its wiring on any layer comes within --wide of it. A pin or
           violation listed again is freed wider. Clock nets are freed over a shut pin only once it is listed
           twice, and near a violation only where they lie on such a shape, since a clock wire moved by the
           router moves the arrival at every register behind it.
@@ -465,7 +466,7 @@ def hold(args):
     widths = layer_widths(args.tech_lef)
     rules = nondefault_widths(head_lines, units)
     grid = 5 * units
-    signal_pins, clock_pins, obstructions, named = {}, {}, {}, set()
+    signal_pins, clock_pins, obstructions, named, wide_areas = {}, {}, {}, set(), {}
     macros = macro_pins(args.cell_lef) if args.free_cells or args.free else {}
     added = {}
     if args.free_cells:
@@ -489,6 +490,11 @@ def hold(args):
         for box, times in boxes.items():
             reach = round(times * args.near * units)
             index_box(areas, (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach), grid)
+            # A violation that stays between routed nets away from the new cells frees the held signal wires
+            # around it on every layer
+            if times > 1:
+                reach = round((times - 1) * args.wide * units)
+                index_box(wide_areas, (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach), grid)
         crowded = {cell: None for cell, box in pin_boxes(head_lines, added, macros, units, 0)
                    if touches(box, areas, grid)}
         for margin, index in ((round(args.margin * units), signal_pins), (0, clock_pins)):
@@ -505,7 +511,8 @@ def hold(args):
         if any(statement for statement in wiring):
             clock = 'CLOCK' in head[head.index('USE') + 1:head.index('USE') + 2] if 'USE' in head else False
             if name in named or over_boxes(wiring, clock_pins if clock else signal_pins, grid) \
-                    or over_boxes(wiring, obstructions, grid, ('M2',)):
+                    or over_boxes(wiring, obstructions, grid, ('M2',)) \
+                    or (not clock and over_boxes(wiring, wide_areas, grid, None)):
                 free.append((name, text))
                 near += 1
             else:
@@ -621,6 +628,9 @@ def main():
     held.add_argument('--near', type=float, default=5.0,
                       help='microns around a violation within which the nets over the added cells are freed, times '
                            'the number of times it is listed')
+    held.add_argument('--wide', type=float, default=1.0,
+                      help='microns around a violation listed twice or more within which held signal wires are '
+                           'freed on every layer, times the number of times it is listed after the first')
     held.add_argument('--keepout-layer', action='append', default=[],
                       help='layer on which a held net keeps its non-default spacing by blockages')
     loosened = commands.add_parser('loosen')

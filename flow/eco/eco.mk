@@ -43,12 +43,12 @@ ECO_CLOCKS := clk pclk tck
 ECO_DELTA := $(TOP_ECO)/delta
 eco_patch_args = --netlist $(TOP_ECO)/synth/pss_top.v --old $(TOP)/synth/pss_top.v --top pss_top \
   --cones $(TOP_ECO)/cones.tsv $(foreach lib,$(ECO_LIBS),--lib $(lib)) $(foreach clock,$(ECO_CLOCKS),--clock $(clock)) \
-  --delta-module $(ECO_DELTA)/eco_delta.v --start-def $(TOP)/finish/pss_top.def
+  --delta-module $(ECO_DELTA)/eco_delta.v --start-def $(TOP)/finish/pss_top.def --start-netlist $(TOP)/finish/pss_top.v
 .PHONY: top-eco-edits
 top-eco-edits: $(TOP_ECO)/edits.stamp
 $(TOP_ECO)/edits.stamp: $(TOP_ECO)/synth.stamp $(TOP)/synth.stamp FORCE
 	@mkdir -p $(ECO_DELTA)
-	@$(STAMP) $@ --inputs $(TOP)/synth/pss_top.v $(TOP_ECO)/synth/pss_top.v $(TOP)/finish/pss_top.def \
+	@$(STAMP) $@ --inputs $(TOP)/synth/pss_top.v $(TOP_ECO)/synth/pss_top.v $(TOP)/finish/pss_top.def $(TOP)/finish/pss_top.v \
 	  scripts/eco_cones.py scripts/eco_patch.py \
 	  $(ECO_LIBS) --vars "$(ECO_CLOCKS) $(top_DONT_USE) $(SYNTH_VERSION)" \
 	  --outputs $(TOP_ECO)/cones.tsv $(TOP_ECO)/edits.tsv $(ECO_DELTA)/eco_delta_gates.v \

@@ -69,12 +69,18 @@ foreach net [$block getNets] {
   }
   dict set pins_before [$net getName] [lsort $places]
 }
+# Start cells are locked as well, since the repairs legalize as they go and shifted three of them by a site
 set held_cells {}
+set locked {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $added [$inst getName]] && ![string match FILLER* $master]} {
     $inst setDoNotTouch 1
     lappend held_cells $inst
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
 }
 # Nets that miss a limit now are free too, wherever they are: a wire beside new ones can miss by a few ps
@@ -165,7 +171,6 @@ if {$changes} {
   }
 
   # Legalize the new buffers with every other cell locked
-  set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -229,6 +234,10 @@ if {$changes} {
   write_def $reports/repaired.def
   puts "finish: wrote $reports/repaired.def for the route stage"
   exit 0
+}
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Stop on a miss that the repair of the new cells left
