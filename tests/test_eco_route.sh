@@ -141,6 +141,11 @@ check "the nets over an added cell near a violation are freed" \
   "$(hold_free --free-cells cells.txt --free list.txt)" "c d e "
 echo "area 1000 19000 1100 19100" > list.txt
 check "a violation far from the added cells frees nothing" "$(hold_free --free-cells cells.txt --free list.txt)" "d e "
+printf 'area 2500 5500 2600 5600\n' > list.txt
+check "a violation listed once frees no held wire away from the added cells" "$(hold_free --free list.txt)" "d "
+printf 'area 2500 5500 2600 5600\narea 2500 5500 2600 5600\n' > list.txt
+check "a violation listed twice frees the signal wires within reach, but no clock" "$(hold_free --free list.txt)" \
+  "a d "
 echo "net b" > list.txt
 check "a net of a violation is freed" "$(hold_free --free list.txt)" "b d "
 echo "pin u1/Z" > list.txt
