@@ -343,9 +343,10 @@ findings R9 to R13.
        explicitly, and carried west through registers only. Each beam ready
        input is read through a buffer of its own at its pin.
      - The slack tables of the ECO records (``runs/top_eco.rst``,
-       ``runs/top_eco_mend.rst``): on the layout with the MBIST edge mend the
-       beam ready paths lost 7.2 ps at the slow corner (+17.8 to +10.6 ps at
-       the flow's extraction), and 5.6 ps on the layout before it. On an
+       ``runs/top_eco_mend.rst``, ``runs/top_eco_start_nets.rst``): on the
+       current layout the beam ready paths lost 4.2 ps at the slow corner
+       (+17.8 to +13.6 ps at the flow's extraction), 7.2 ps on the first
+       layout with the MBIST edge mend, and 5.6 ps on the layout before it. On an
        earlier layout
        1.2 ps of the loss came from the tap's pin and the rest from a later
        clock arrival at the port budget's reference register. Not met in

@@ -815,7 +815,13 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
 3. ``scripts/eco_patch.py`` lists the gates of the new registers' cones in
    the 1.1 netlist, down to registers, ports, lane pins and the reset
    bypasses, which the layout rebuilt and which are referred to by their
-   synthesized net. A changed register keeps its cells. Where its D gate has
+   synthesized net. Where the routed database carries a net of the same
+   function as a cone's gate, evaluated in the routed 1.0 netlist by the
+   random values and the wider check below, that net is read and the gate is
+   not copied, except in the cones that a beam ready input reaches. The
+   functions come from the routed netlist because the layout's rebuffering
+   keeps a net's name but can invert it. Buffers of the 1.1 netlist are left out. A
+   changed register keeps its cells. Where its D gate has
    the same function in both netlists and every input pin of the routed
    database still reads its synthesized net, directly or through buffers
    (29 of STATUS's 32 bits), only the gate's changed inputs move, to start
@@ -832,15 +838,18 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
    (``dnet:``); the 1.0 sign-off proved its function equal to the RTL.
 4. The layout script removes the fillers, locks every start cell, creates the
    cones' gates, the patches' gates and the new flops as scan flops,
-   connects each leaf to the nearest buffered copy of its signal, and puts
+   connects each leaf to the nearest copy of its signal, among every start
+   net of that function and the buffers on them, and puts
    each patch gate beside the registers that it serves. The old cones stay,
    read by the XOR gates, and the sweep of gates that no longer drive a load
    removes only the reset gates in front of the two synchronizer stages. Each
    beam ready input gets a buffer of its own on the port net at its pin, so
    that the start's input buffers, which carry the top's worst setup paths,
-   get no new load. Each
-   other new cell starts at the mean place of the cells that it connects,
-   and each ``link_refused`` flop beside its link's ``main_valid`` register.
+   get no new load. Each ``link_refused`` flop is put beside its link's
+   ``main_valid`` register, the snapshot's new registers beside its state
+   register, and a gate that serves one such register alone beside that
+   register. Each other new cell starts at the mean place of the cells that it
+   connects.
 5. Each new flop takes the clock leaf whose buffer is nearest, and joins a
    scan chain of its clock after a start flop on the same leaf whose
    successor has the same clock, a synchronizer's two stages together.
@@ -848,17 +857,20 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
    integration notes).
 7. The legalizer places the new cells. Repairs then run with every start cell
    and every unchanged start net held by dont_touch, so they change only the
-   new logic. Setup is repaired here by sizing alone, on the placement's
-   estimate, and buffers for setup come only in the finish stage.
+   new logic. Slew, load and wire length (160 um, as in the top's own flow)
+   are repaired here on the placement's estimate, and setup by sizing alone.
 8. The wires of every net whose pins changed are removed, and the router
    routes them with every other start wire held as fixed shapes. It routes
    in rounds, and each round that finds pins shut in, or leaves violations,
    frees the wires over those pins and over the new cells near those
-   violations for the next. In the finish stage the extracted wires are
+   violations for the next, and every held signal wire within 1 um a round
+   of a violation that stays. In the finish stage the extracted wires are
    timed, the scan enable tree is read with ``scan_en`` free, new cells and
    any net over a limit are repaired with every start cell held, the changed
    nets are routed again in the same way, for up to five passes, and fillers
-   and supply connections follow. The GDS is merged as for 1.0.
+   and supply connections follow. The finish stage repairs setup to a margin
+   of 12 ps, by sizing first and by buffers only where sizing falls short,
+   and stops if the last pass leaves a miss. The GDS is merged as for 1.0.
 
 Its sign-off configuration ``signoff/pss_top_eco.toml`` has the same limits
 as the top, a ``[frozen]`` table that keeps the 1.0 pins, outline, placement

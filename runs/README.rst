@@ -28,11 +28,14 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 `clean_signoff_3`_     top    lane            sign-off, open   +10.4     0        +7.8      0         0      5,549.1
 `top_eco_mend`_        top    lane            ECO, finish      +10.6     0        +8.6     0         0      5,565.2
 `top_eco_mend`_        top    lane            sign-off, fail   +8.5      0        +8.1     0         0      5,565.2
+`top_eco_start_nets`_  top    lane            ECO, finish      +13.6     0        +8.6     0         0      5,549.1
+`top_eco_start_nets`_  top    lane            sign-off, pass   +8.6      0        +8.1     0         0      5,549.1
 `lane_first_route`_    lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
 `lane_port_buffers`_   lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
 `lane_signoff`_        lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
 `clean_signoff_2`_     lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
 `clean_signoff_3`_     lane   n/a             sign-off, pass   +41.8     0        +8.7     0         0      3,427.5
+`top_eco_start_nets`_  lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
 =====================  =====  ==============  ===============  ========  =======  =======  ========  =====  =========
 
 .. _top_stub_route: top_stub_route.rst
@@ -51,6 +54,7 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 .. _top_eco_signoff: top_eco_signoff.rst
 .. _clean_signoff_3: clean_signoff_3.rst
 .. _top_eco_mend: top_eco_mend.rst
+.. _top_eco_start_nets: top_eco_start_nets.rst
 .. _lane_first_route: lane_first_route.rst
 .. _lane_port_buffers: lane_port_buffers.rst
 .. _lane_signoff: lane_signoff.rst
@@ -75,6 +79,14 @@ edges, the same ECO on the routed 1.0 top with the patched registers of
 STATUS and the MBIST controller added (commit 703c2b8), at the flow's own
 extraction. Its second row is the sign-off command's whole run on it with
 ``--record``, whose figures ``signoff.csv`` now holds for ``pss_top_eco``.
+
+``top_eco_start_nets`` is the same ECO after its cones were made to read
+start nets of the same function and its private cones were placed at their
+registers (commit 86056dc), at the flow's own extraction, and the sign-off
+command's whole runs on it with ``--record``, whose figures ``signoff.csv``
+now holds for both levels. The lane's layout is that of ``lane_signoff``,
+so its lane row repeats that run's register setup slack at the flow's
+extraction.
 
 ``clean_signoff_3`` is the first run of release 1.1 from a clean checkout
 (commit 3ef7f24): the lane passed, the ECO was open on electrical and on the

@@ -205,7 +205,9 @@ is not in the flow. The loss is open (README, Open items).
 
 The pictures mark the added cells in red and the spares in blue over the
 start cells in grey, drawn by ``scripts/eco_picture.py`` from the finished
-DEF of the final layout: the whole top, the east column with the link registers (x 690 to 773.5
+DEF of the last ECO layout (``top_eco_start_nets``), which places the
+snapshot's new registers at the snapshot; this run's layout had them east of
+it: the whole top, the east column with the link registers (x 690 to 773.5
 um, y 100 to 180 um), and the APB corner with the new ``pclk`` flops and
 their leaf (x 0 to 120 um, y 0 to 40 um).
 

@@ -127,13 +127,8 @@ Whole top hold             +10.1 (fast)      +8.6 (fast)
 The top chains hold 375 to 407 flip-flops, and every scan enable copy reads
 241.3 ps or less with ``scan_en`` free.
 
-The pictures (``scripts/eco_picture.py``) mark the added cells in red and
-the spares in blue: ``pss_top_eco_cells.png``, ``pss_top_eco_links.png``
-and ``pss_top_eco_apb.png``, in which the reconnected STATUS gates and
-their input copies lie.
-
-.. image:: pss_top_eco_apb.png
-   :alt: ECO cells in the APB corner
+The ECO pictures in ``runs/`` are drawn from the later layout of
+``top_eco_start_nets``.
 
 Sign-off
 --------
