@@ -300,7 +300,10 @@ rst_n       ``pix_ready`` and every ``beamK_valid`` fall at once and stay low un
             its acknowledge is still up, the core waits for it to fall and a second
             handshake follows. These counts hold at 909 ps and 10 ns, and 46 and 71 occur
             only in bands of phases a few picoseconds wide. MBIST reads idle. The link
-            record clears.
+            record clears. A handshake that the reset cuts ends with the status word
+            that the core held at the reset, or with 0 where the core had not yet seen
+            its acknowledge, and the first handshake after the release brings a frame
+            count of 0 and an empty link record.
 presetn     ``apb_ready`` falls at once; registers read their reset values after release.
             LINKS reads 0.
             Streaming continues to the end of the current frame, then stops, because the

@@ -388,6 +388,18 @@ The snapshot crosses from ``pclk`` to ``clk`` by a four-phase level handshake:
 The shadow has no reset and changes only in step 2, so an APB reset in the
 middle of a handshake never gives the core a mixture of old and new values.
 
+The status word crosses the other way and must not change while the APB side
+may copy it. The core changes it only on edges where its acknowledge
+synchronizer shows ``snap_ack`` low, and on the edge that takes the snapshot,
+a few ``clk`` cycles after ``snap_ack`` rose. The APB side copies it at least
+one ``pclk`` period after raising ``snap_ack``. The acknowledge synchronizer
+has no reset, and a core reset clears the status word only while it shows
+``snap_ack`` low. So a handshake that a core reset cuts still ends with the
+word that the core held, and the core raises no new request until it has seen
+``snap_ack`` fall. The first link window after a core reset counts as one in
+which a frame completed, so that its request clears the link record. Release
+1.0 resets the synchronizer and the status word with the core.
+
 At 909 ps and 10 ns the steps take:
 
 =====================================  ==============================================
@@ -444,7 +456,7 @@ check sees the pair that will take effect. Reserved bits are ignored on write
 and read as 0. STATUS is the core's status word of the last snapshot
 handshake, which runs continuously while the splitter is idle and once at the
 start of each frame, so it describes the moment the core took that snapshot.
-Bits 0 and 1 come from the same sample as the core's frame start decision,
+Bits 0 to 2 come from the same sample as the core's frame start decision,
 so they always agree with it.
 
 Link refusals
@@ -805,13 +817,13 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
 1. Synthesis builds the patched top with the 1.0 script and lane view.
 2. ``scripts/eco_cones.py`` evaluates every register's fan-in cone in the 1.0
    and 1.1 netlists under the same random values at the registers, ports and
-   lane pins, and lists the registers that are new (50) or whose cone changed.
+   lane pins, and lists the registers that are new (51) or whose cone changed.
    A register that synthesis names after another flip-flop type, because it
    lost its reset, keeps its 1.0 name. The changed registers are STATUS
    (taken in step 4 of the handshake), APB read data bits 15:0, the APB error
    flag, TAP data register bits 28 and 29 (the new IDCODE), the snapshot's
-   MBIST sample, and the MBIST controller's command state, acknowledge and
-   request synchronizer.
+   MBIST sample, frame count and acknowledge synchronizer, and the MBIST
+   controller's command state, acknowledge and request synchronizer.
 3. ``scripts/eco_patch.py`` lists the gates of the new registers' cones in
    the 1.1 netlist, down to registers, ports, lane pins and the reset
    bypasses, which the layout rebuilt and which are referred to by their
@@ -842,7 +854,7 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
    net of that function and the buffers on them, and puts
    each patch gate beside the registers that it serves. The old cones stay,
    read by the XOR gates, and the sweep of gates that no longer drive a load
-   removes only the reset gates in front of the two synchronizer stages. Each
+   removes only the reset gates in front of the four synchronizer stages. Each
    beam ready input gets a buffer of its own on the port net at its pin, so
    that the start's input buffers, which carry the top's worst setup paths,
    get no new load. Each ``link_refused`` flop is put beside its link's
@@ -875,6 +887,6 @@ The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:
 Its sign-off configuration ``signoff/pss_top_eco.toml`` has the same limits
 as the top, a ``[frozen]`` table that keeps the 1.0 pins, outline, placement
 and clock tree except for the added flops, the spares, the new clock leaf
-buffers and the two swept reset gates, and goals on the cells added (at most
+buffers and the four swept reset gates, and goals on the cells added (at most
 1,000), removed (150), moved (0) and the nets rerouted (1,200).
 

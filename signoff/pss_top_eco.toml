@@ -189,7 +189,7 @@ reason = "a link's refusal, a level that the APB side shows live in LINKS bits 1
 [[crossing]]
 scheme = "qualified"
 from = ["u_snapshot.status_*"]
-reason = "the core's status word holds still from the rise of the request (frame count and link record) or from the edge that takes the snapshot (MBIST state and frame start) until the core has seen the acknowledge fall, and the APB side copies it once it has seen the request fall through its synchronizer"
+reason = "the core changes its status word only on edges where its acknowledge synchronizer, which no reset clears, shows the acknowledge low, and on the edge that takes a snapshot, at most five core cycles after the acknowledge rose; a core reset clears the word only on such edges too; the APB side copies the word one pclk period or more after it raised the acknowledge, once it has seen the request fall through its synchronizer"
 
 # TAP commands to the MBIST controller and its responses back
 [[crossing]]
@@ -236,9 +236,9 @@ to_ns = "peak_to_ns"
 start = "build/pss_top/finish/pss_top.def"
 keep = ["pins", "outline", "placement", "clock_tree"]
 except = ["link_refused*", "u_snapshot.links_window*", "u_snapshot.frame_ended*", "u_snapshot.status_links*",
-  "u_apb.links_record*", "u_apb.g_live*", "u_snapshot.status_go*", "spare_*", "eco_clkbuf_*", "_36509_",
-  "_36595_"]
-reason = "the link refusal record adds 49 flops to the clock trees (link_refused, links_window, frame_ended, status_links, links_record and the live synchronizers), the snapshot's frame start decision adds one (status_go), the spare groups add flops on core clock leaves, and new leaf buffers (eco_clkbuf) take the new flops where no leaf nearby has room under the cluster size; the changed registers keep their cells: STATUS's capture gates take their changed inputs from new nets, the other changed registers (APB read data and error flag, the MBIST controller's command state and acknowledge, the snapshot's MBIST sample, TAP data register bits 28 and 29) are patched in place as old D XOR delta, and the two stages of the MBIST request synchronizer, which lose their reset, take their input directly, so that the reset gates in front of them (_36509_, _36595_) are swept"
+  "u_apb.links_record*", "u_apb.g_live*", "u_snapshot.status_go*", "u_snapshot.status_enable*", "spare_*",
+  "eco_clkbuf_*", "_36500_", "_36509_", "_36594_", "_36595_"]
+reason = "the link refusal record adds 49 flops to the clock trees (link_refused, links_window, frame_ended, status_links, links_record and the live synchronizers), the snapshot's frame start decision and its enable sample add two (status_go, status_enable), the spare groups add flops on core clock leaves, and new leaf buffers (eco_clkbuf) take the new flops where no leaf nearby has room under the cluster size; the changed registers keep their cells: STATUS's capture gates take their changed inputs from new nets, the other changed registers (APB read data and error flag, the MBIST controller's command state and acknowledge, the snapshot's MBIST sample and frame count, TAP data register bits 28 and 29) are patched in place as old D XOR delta, and the two stages of the MBIST request synchronizer and of the snapshot acknowledge synchronizer, which lose their reset, take their input directly, so that the reset gates in front of them (_36509_, _36595_, _36500_, _36594_) are swept"
 
 # The ECO's own targets, on the frozen figures: the change stays of its planned size and moves nothing
 [[goal]]
