@@ -212,7 +212,9 @@ Release 1.1 carries spare cells in the top, so that a later change of about
 its own size (a few dozen flip-flops and a few hundred gates) can be made in
 the metal layers alone. There are eight groups of 20 cells, placed in free
 rows where the top's logic lies, with every input tied low: each five spares
-share one tie-low cell. The flip-flops' clock pins sit on the core clock tree,
+share one tie-low cell. A group is placed at the mean place of its units'
+cells, or at their cell nearest to it where no cell lies within 40 um, as for
+the snapshot and the MBIST controller, which lie 400 um apart. The flip-flops' clock pins sit on the core clock tree,
 on a leaf whose buffer lies within 40 um and which holds fewer than the tree's
 24 sinks, or else on a leaf buffer that the ECO added for them
 (``eco_clkbuf_N``, at the same depth of the tree as its neighbours). Their
@@ -227,7 +229,8 @@ links_south    east column, links 0 to 3                   2 INVx1, 2 AOI22x1, 2
 splitter       splitter, west of the lanes                 1 XOR2x1, 1 BUFx2 in each group
 apb            APB register file
 tap            TAP
-snapshot       snapshot and MBIST controller
+snapshot       east end of the snapshot, toward the MBIST
+               controller
 channel_west   transport registers of lanes 0 to 3
 channel_east   transport registers of lanes 4 to 7
 =============  ==========================================  ==================================

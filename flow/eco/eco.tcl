@@ -1016,7 +1016,10 @@ puts "eco: [llength $units] scan units joined to the chains of their clocks"
 # Add spare cells where the top's logic lies
 # Each group holds flops on the core clock and a few gates of each common kind, every input tied low, so that
 # a later change of this one's size can be made in the metal layers alone. Five spares share a tie cell:
-# twenty were more pins than the repair lets one tie drive.
+# twenty were more pins than the repair lets one tie drive. A group goes to its units' mean place, or to their
+# cell nearest it where no cell lies within a leaf's reach of it: the snapshot and the MBIST controller lie
+# 400 um apart, and at their mean place the group's flops needed a leaf of their own fed over 167 um, which
+# made them the latest registers of the core clock by 103 ps.
 set spare_masters {
   DFFHQNx1_ASAP7_75t_L 6 NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3 INVx1_ASAP7_75t_L 2
   AOI22x1_ASAP7_75t_L 2 OAI22x1_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1
@@ -1037,6 +1040,7 @@ foreach {area patterns} $spare_areas {
   set x 0.0
   set y 0.0
   set count 0
+  set centres {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     foreach pattern $patterns {
@@ -1044,6 +1048,9 @@ foreach {area patterns} $spare_areas {
         lassign [centre $inst] cx cy
         set x [expr {$x + $cx}]
         set y [expr {$y + $cy}]
+        if {[$inst isPlaced]} {
+          lappend centres [list $cx $cy]
+        }
         incr count
         break
       }
@@ -1053,6 +1060,18 @@ foreach {area patterns} $spare_areas {
     error "eco: no cell in spare area $area"
   }
   set spot [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
+  set nearest [lindex $centres 0]
+  foreach cell_spot $centres {
+    if {[distance $cell_spot $spot] < [distance $nearest $spot]} {
+      set nearest $cell_spot
+    }
+  }
+  if {[distance $nearest $spot] > $leaf_reach} {
+    puts [format "eco: spare group %s moved from its units' mean place %.1f %.1f um to their nearest cell at %.1f %.1f um" \
+      $area [expr {[lindex $spot 0] / double($dbu)}] [expr {[lindex $spot 1] / double($dbu)}] \
+      [expr {[lindex $nearest 0] / double($dbu)}] [expr {[lindex $nearest 1] / double($dbu)}]]
+    set spot [list [expr {int([lindex $nearest 0])}] [expr {int([lindex $nearest 1])}]]
+  }
   set index 0
   foreach {master count} $spare_masters {
     for {set copy 0} {$copy < $count} {incr copy} {
