@@ -143,6 +143,32 @@ if {$setup_worst < $finish_setup_margin} {
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 2
 set_dont_use $hold_cells
+# Keep more hold on the new paths from the beam ready inputs to the refusal flops
+# The flow counts their input delay from the top's own mean clock arrival, and flat timing across the
+# hierarchy from the mean over both levels, which comes about 15 ps earlier at the fast corner: it read
+# -2.6 ps at link_refused[2] where the flow read +12.6 ps. A delay cell goes in front of each refusal flop
+# below the margin whose setup slack can take it.
+set port_hold_margin 20
+set port_setup_room 45
+foreach pin [get_pins {link_refused*/D}] {
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {$hold >= $port_hold_margin} {
+    continue
+  }
+  if {$setup < $port_setup_room} {
+    puts [format "finish: %s keeps %.1f ps of hold, since its setup slack of %.1f ps takes no delay cell" \
+      [get_full_name $pin] $hold $setup]
+    continue
+  }
+  set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$flop getLocation] x y
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name eco_port_hold_$pass -net_name eco_port_hold_${pass}_net
+  puts [format "finish: delay cell in front of %s, which had %.1f ps of hold and %.1f ps of setup" \
+    [get_full_name $pin] $hold $setup]
+}
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
