@@ -343,14 +343,19 @@ findings R9 to R13.
        explicitly, and carried west through registers only. Each beam ready
        input is read through a buffer of its own at its pin.
      - The slack tables of the ECO records (``runs/top_eco.rst``,
-       ``runs/top_eco_mend.rst``, ``runs/top_eco_start_nets.rst``): on the
-       current layout the beam ready paths lost 4.2 ps at the slow corner
-       (+17.8 to +13.6 ps at the flow's extraction), 7.2 ps on the first
-       layout with the MBIST edge mend, and 5.6 ps on the layout before it. On an
+       ``runs/top_eco_mend.rst``, ``runs/top_eco_start_nets.rst``,
+       ``runs/top_eco_status_reset.rst``): on the current layout the beam
+       ready paths read +18.0 ps at the slow corner at the flow's
+       extraction, against +17.8 ps on the 1.0 top. Earlier layouts lost
+       1.3 ps (the second with the status word's reset mend), 5.1 ps (the
+       first with it), 4.2 ps (the layout before it), 7.2 ps (the first
+       layout with the MBIST edge mend) and 5.6 ps (the layout before
+       that). On an
        earlier layout
        1.2 ps of the loss came from the tap's pin and the rest from a later
-       clock arrival at the port budget's reference register. Not met in
-       full; open.
+       clock arrival at the port budget's reference register. Met on the
+       current layout at the flow's extraction; the margin moved by up to
+       7.2 ps between layouts.
    * - E4
      - serious
      - A record taken only with completed frames never shows the stall that

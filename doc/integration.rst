@@ -106,8 +106,8 @@ Scan
 
 The block has 88 scan chains from ``scan_in[87:0]`` to ``scan_out[87:0]``.
 Chain ``9*k + j`` is chain ``j`` of lane ``k`` (407 or 408 flip-flops), and
-chains 72 to 87 are the top's: 375 to 417 flip-flops in release 1.1, whose
-50 new flip-flops joined the chains of their clocks, and 375 or 376 in 1.0.
+chains 72 to 87 are the top's: 375 to 418 flip-flops in release 1.1, whose
+51 new flip-flops joined the chains of their clocks, and 375 or 376 in 1.0.
 Every chain has a lockup latch at each change of clock and at each lane
 boundary, and the data inverts at every flip-flop, because the kit's scan
 flip-flops have only an inverting output.

@@ -8,35 +8,40 @@ extraction come from the router's estimate on global routes. Lane rows give
 the worst register setup slack on extracted wires, because sign-off reads zero
 at the entry lockup latches, which borrow.
 
-=====================  =====  ==============  ===============  ========  =======  =======  ========  =====  =========
-Run                    Level  Lane views      Stage reached    WNS ps    TNS ns   Hold ps  Overflow  DRC    Area um2
-=====================  =====  ==============  ===============  ========  =======  =======  ========  =====  =========
-`top_stub_route`_      top    placeholder     detailed route   -148.7    -12.67   +6.9     0         326    6,388.6
-`top_first_route`_     top    lane            detailed route   -263.1    -3.57    +5.8     4 edges   32     5,255.6
-`top_eco_shorts`_      top    lane            ECO, failed      -10.4     -0.03    +6.2     0         56     5,435.5
-`top_channel_mouth`_   top    lane            detailed route   -33.6     -0.07    +7.4     0         0      5,313.5
-`top_mouth_capacity`_  top    lane            finish, GDS      +50.2     0        +9.9     0         0      5,259.6
-`top_capture_reset`_   top    lane            finish, GDS      +0.9      0        +10.3    0         0      5,513.7
-`top_signoff`_         top    lane            sign-off, fail   -9.9      -0.06    +10.1    0         26     5,513.7
-`top_signoff_open`_    top    lane            sign-off, open   +48.2     0        +9.9     0         0      5,511.4
-`top_flat_ports`_      top    lane            ECO, flat time   +32.9     0        +10.0    0         0      5,526.2
-`top_signoff_eco`_     top    lane            sign-off, open   +44.0     0        +9.9     0         0      5,526.2
-`top_ir_centre`_       top    lane            sign-off, part   +16.0     0        +9.9     0         n/a    5,459.1
-`clean_signoff_2`_     top    lane            sign-off, pass   +16.0     0        +9.9     0         0      5,459.1
-`top_eco`_             top    lane            ECO, finish      +12.2     0        +8.3     0         0      5,564.2
-`top_eco_signoff`_     top    lane            sign-off, fail   +10.7     0        +8.1     0         0      5,564.2
-`clean_signoff_3`_     top    lane            sign-off, open   +10.4     0        +7.8      0         0      5,549.1
-`top_eco_mend`_        top    lane            ECO, finish      +10.6     0        +8.6     0         0      5,565.2
-`top_eco_mend`_        top    lane            sign-off, fail   +8.5      0        +8.1     0         0      5,565.2
-`top_eco_start_nets`_  top    lane            ECO, finish      +13.6     0        +8.6     0         0      5,549.1
-`top_eco_start_nets`_  top    lane            sign-off, pass   +8.6      0        +8.1     0         0      5,549.1
-`lane_first_route`_    lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
-`lane_port_buffers`_   lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
-`lane_signoff`_        lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
-`clean_signoff_2`_     lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
-`clean_signoff_3`_     lane   n/a             sign-off, pass   +41.8     0        +8.7     0         0      3,427.5
-`top_eco_start_nets`_  lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
-=====================  =====  ==============  ===============  ========  =======  =======  ========  =====  =========
+========================  =====  ==============  ===============  ========  =======  =======  ========  =====  =========
+Run                       Level  Lane views      Stage reached    WNS ps    TNS ns   Hold ps  Overflow  DRC    Area um2
+========================  =====  ==============  ===============  ========  =======  =======  ========  =====  =========
+`top_stub_route`_         top    placeholder     detailed route   -148.7    -12.67   +6.9     0         326    6,388.6
+`top_first_route`_        top    lane            detailed route   -263.1    -3.57    +5.8     4 edges   32     5,255.6
+`top_eco_shorts`_         top    lane            ECO, failed      -10.4     -0.03    +6.2     0         56     5,435.5
+`top_channel_mouth`_      top    lane            detailed route   -33.6     -0.07    +7.4     0         0      5,313.5
+`top_mouth_capacity`_     top    lane            finish, GDS      +50.2     0        +9.9     0         0      5,259.6
+`top_capture_reset`_      top    lane            finish, GDS      +0.9      0        +10.3    0         0      5,513.7
+`top_signoff`_            top    lane            sign-off, fail   -9.9      -0.06    +10.1    0         26     5,513.7
+`top_signoff_open`_       top    lane            sign-off, open   +48.2     0        +9.9     0         0      5,511.4
+`top_flat_ports`_         top    lane            ECO, flat time   +32.9     0        +10.0    0         0      5,526.2
+`top_signoff_eco`_        top    lane            sign-off, open   +44.0     0        +9.9     0         0      5,526.2
+`top_ir_centre`_          top    lane            sign-off, part   +16.0     0        +9.9     0         n/a    5,459.1
+`clean_signoff_2`_        top    lane            sign-off, pass   +16.0     0        +9.9     0         0      5,459.1
+`top_eco`_                top    lane            ECO, finish      +12.2     0        +8.3     0         0      5,564.2
+`top_eco_signoff`_        top    lane            sign-off, fail   +10.7     0        +8.1     0         0      5,564.2
+`clean_signoff_3`_        top    lane            sign-off, open   +10.4     0        +7.8      0         0      5,549.1
+`top_eco_mend`_           top    lane            ECO, finish      +10.6     0        +8.6     0         0      5,565.2
+`top_eco_mend`_           top    lane            sign-off, fail   +8.5      0        +8.1     0         0      5,565.2
+`top_eco_start_nets`_     top    lane            ECO, finish      +13.6     0        +8.6     0         0      5,549.1
+`top_eco_start_nets`_     top    lane            sign-off, pass   +8.6      0        +8.1     0         0      5,549.1
+`top_eco_status_reset`_   top    lane            sign-off, pass   +9.5      0        +8.0     0         0      5,555.9
+`top_eco_status_reset`_   top    lane            sign-off, pass   +14.9     0        +8.0     0         0      5,550.6
+`top_eco_status_reset`_   top    lane            ECO, finish      +17.7     0        +8.5     0         0      5,550.6
+`top_eco_status_reset`_   top    lane            sign-off, pass   +15.1     0        +8.0     0         0      5,550.6
+`lane_first_route`_       lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
+`lane_port_buffers`_      lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
+`lane_signoff`_           lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
+`clean_signoff_2`_        lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
+`clean_signoff_3`_        lane   n/a             sign-off, pass   +41.8     0        +8.7     0         0      3,427.5
+`top_eco_start_nets`_     lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
+`top_eco_status_reset`_   lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
+========================  =====  ==============  ===============  ========  =======  =======  ========  =====  =========
 
 .. _top_stub_route: top_stub_route.rst
 .. _top_first_route: top_first_route.rst
@@ -55,6 +60,7 @@ Run                    Level  Lane views      Stage reached    WNS ps    TNS ns 
 .. _clean_signoff_3: clean_signoff_3.rst
 .. _top_eco_mend: top_eco_mend.rst
 .. _top_eco_start_nets: top_eco_start_nets.rst
+.. _top_eco_status_reset: top_eco_status_reset.rst
 .. _lane_first_route: lane_first_route.rst
 .. _lane_port_buffers: lane_port_buffers.rst
 .. _lane_signoff: lane_signoff.rst
@@ -87,6 +93,15 @@ command's whole runs on it with ``--record``, whose figures ``signoff.csv``
 now holds for both levels. The lane's layout is that of ``lane_signoff``,
 so its lane row repeats that run's register setup slack at the flow's
 extraction.
+
+``top_eco_status_reset`` is the same ECO with the patch's mend of the
+status word across a core reset. Its rows are the sign-off command's whole
+runs with ``--record`` on the first layout (commit 6187883) and the second
+(commit a4b9338), then the final layout (commit 53a3caa) at the flow's own
+extraction and the command's whole run on it, whose figures
+``signoff.csv`` now holds for both levels. Its lane row, like the one
+before, repeats ``lane_signoff``'s register setup slack, since the lane's
+layout is unchanged.
 
 ``clean_signoff_3`` is the first run of release 1.1 from a clean checkout
 (commit 3ef7f24): the lane passed, the ECO was open on electrical and on the

@@ -43,17 +43,17 @@ pss_top_eco,bench_peak_from_ns,2343
 pss_top_eco,bench_peak_to_ns,18542.8
 pss_top_eco,bench_resampler_columns,16
 pss_top_eco,bench_row_cycles,64
-pss_top_eco,cell_area_um2,5549.15
+pss_top_eco,cell_area_um2,5550.56
 pss_top_eco,core_area_um2,216799
 pss_top_eco,die_area_um2,219077
-pss_top_eco,excepted_endpoints,3678
+pss_top_eco,excepted_endpoints,3694
 pss_top_eco,exceptions,15
-pss_top_eco,hold_slack_ns,0.008085
+pss_top_eco,hold_slack_ns,0.00802
 pss_top_eco,max_delays_ns,50.909
 pss_top_eco,period_ns,0.909
-pss_top_eco,power_mw,320.843
+pss_top_eco,power_mw,320.833
 pss_top_eco,row_rate_product,1024
-pss_top_eco,setup_slack_ns,0.008592
-pss_top_eco,synth_cells,21411
-pss_top_eco,timed_endpoints,58833
-pss_top_eco,wire_length_um,900820
+pss_top_eco,setup_slack_ns,0.015126
+pss_top_eco,synth_cells,21374
+pss_top_eco,timed_endpoints,58841
+pss_top_eco,wire_length_um,902013
