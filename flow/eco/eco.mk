@@ -46,7 +46,7 @@ eco_patch_args = --netlist $(TOP_ECO)/synth/pss_top.v --old $(TOP)/synth/pss_top
   --delta-module $(ECO_DELTA)/eco_delta.v --start-def $(TOP)/finish/pss_top.def --start-netlist $(TOP)/finish/pss_top.v
 .PHONY: top-eco-edits
 top-eco-edits: $(TOP_ECO)/edits.stamp
-$(TOP_ECO)/edits.stamp: $(TOP_ECO)/synth.stamp $(TOP)/synth.stamp FORCE
+$(TOP_ECO)/edits.stamp: $(TOP_ECO)/synth.stamp $(TOP)/synth.stamp $(TOP)/finish.stamp FORCE
 	@mkdir -p $(ECO_DELTA)
 	@$(STAMP) $@ --inputs $(TOP)/synth/pss_top.v $(TOP_ECO)/synth/pss_top.v $(TOP)/finish/pss_top.def $(TOP)/finish/pss_top.v \
 	  scripts/eco_cones.py scripts/eco_patch.py \
