@@ -805,11 +805,13 @@ Release 1.1 ECO
 
 Release 1.1 is made as a block owner changes a block that other teams already
 hold: the lanes, the ports and the outline stay, and the change is an ECO of
-the routed 1.0 top. The 1.0 sources in ``rtl/``, ``tb/`` and ``model/`` and
-the 1.0 scripts and sign-off configuration stay as they are, so that
-``make signoff-1.0`` still rebuilds and signs off 1.0. The RTL and testbench
-changes are one patch, ``eco/pss_top_1_1.patch``, which ``make eco-patch``
-applies to a copy in ``build/eco/src`` and for which it writes the design file
+the routed 1.0 top. The 1.0 sources in ``rtl/`` and ``model/`` and the 1.0
+layout scripts stay as they are, so that ``make signoff-1.0`` still rebuilds
+and signs off 1.0. A testbench check that holds for both releases, such as the
+length of every TAP data register, goes into ``tb/``, and the 1.0 top is
+signed off with it. The RTL and testbench changes of 1.1 are one patch,
+``eco/pss_top_1_1.patch``, which ``make eco-patch`` applies to a copy in
+``build/eco/src`` and for which it writes the design file
 ``build/eco/design.json``.
 
 The ECO stage (``flow/eco/eco.tcl``) starts from the finished 1.0 database:

@@ -222,3 +222,9 @@ workload = "$power_workload"
 mode = "$power_mode"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
+
+# A fault that only a length check shows: the captured bits stay the same
+[[fault]]
+name = "idcode_length"
+patch = "tests/faults/idcode_length.patch"
+fails = "bench"

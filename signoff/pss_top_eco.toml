@@ -256,3 +256,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1200
+
+# A fault that only a length check shows: the captured bits stay the same. The patched copy is made again
+# from the planted source.
+[[fault]]
+name = "idcode_length"
+patch = "tests/faults/idcode_length.patch"
+build = "make eco-patch"
+fails = "bench"

@@ -432,6 +432,19 @@ module pss_tb;
       fail($sformatf("IDCODE 0x%08h, expected 0x%08h", bits[31:0], IDCODE_VALUE));
   endtask
 
+  // Check a data register's length: a marker shifted in after capture comes out after exactly that many
+  // bits. A register one bit longer or shorter still shows its captured bits, so only this tells them apart.
+  task automatic check_dr_length(input logic [IR_BITS-1:0] code, input int length);
+    logic [63:0] bits;
+    logic [15:0] marker;
+    marker = 16'hB3C5;
+    u_tap.shift_ir(code);
+    u_tap.shift_dr(64'(marker), length + 16, bits);
+    if (bits[length +: 16] !== marker)
+      fail($sformatf("instruction %b: the marker %h came out as %h after %0d bits, so the register is not %0d bits long",
+                     code, marker, bits[length +: 16], length, length));
+  endtask
+
   // Check that an instruction selects the one-bit bypass register
   task automatic check_bypass(input logic [IR_BITS-1:0] code, input bit load = 1);
     logic [63:0] pattern;
@@ -973,6 +986,8 @@ module pss_tb;
     check_bypass(IR_SAMPLE);
     check_bypass(4'b0101);
     check_bypass(4'b1100);
+    check_dr_length(IR_IDCODE, 32);
+    check_dr_length(IR_MBIST_RESULT, 48);
     u_tap.shift_ir(IR_IDCODE, 2);
     check_idcode(13);
 
