@@ -225,17 +225,17 @@ include scripts/checks.mk
 include scripts/mbist.mk
 -include model/murphi/model.mk
 
-# Continuous integration: the tests of the project's scripts, the bench with its coverage and mutants, the lane
-# through global placement with its equivalence and floorplan checks, and both levels' constraints
+# Continuous integration: the tests of the project's scripts, the bench with its coverage, mutants and faults,
+# the lane through global placement with its equivalence and floorplan checks, and both levels' constraints
 # held to sign-off early (the top's on a netlist synthesized against views of the placed lane)
 # Release 1.1 runs the same on its patched copy, which make writes first.
 CI_OUT := $(BUILD)/signoff/ci
 .PHONY: ci ci-bench ci-bench-eco ci-lane ci-early ci-early-eco
 ci: test ci-bench ci-bench-eco ci-lane ci-early ci-early-eco
 ci-bench:
-	signoff run signoff/pss_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)-bench
+	signoff run signoff/pss_top.toml --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out $(CI_OUT)-bench
 ci-bench-eco: eco-patch
-	signoff run signoff/pss_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run signoff/pss_top_eco.toml --only lock,design,bench,coverage,mutants,faults -j $(THREADS) \
 	  --out $(CI_OUT)-bench-eco
 ci-lane: lane-gplace lane-equiv-gplace check-floorplan-gplace
 ci-early: lane-gplace
@@ -251,16 +251,18 @@ ci-early-eco: ci-early eco-patch
 	  -D lane_lef=$(LANE)/abstract-place/pss_lane.lef -D lane_slow=$(LANE)/abstract-place/pss_lane_slow.lib \
 	  -D lane_fast=$(LANE)/abstract-place/pss_lane_fast.lib -D lane_typical=$(LANE)/abstract-place/pss_lane_typical.lib
 
-# Sign-off of every level from a clean checkout: the lane, the 1.0 top and its 1.1 ECO to GDS, the command on the
-# lane and the ECO, and the project's checks on the ECO
-# With make -j 2, the lane's run goes beside the top's layout, which needs only the lane's views.
+# Sign-off of every level from a clean checkout: the lane, the 1.0 top and its 1.1 ECO to GDS, the command on
+# each of them, and the project's checks on the ECO
+# With make -j 2, the lane's run goes beside the top's layout, which needs only the lane's views. The 1.0 top's
+# run comes last, after the checks of release 1.1.
 SIGNOFF_LANE_JOBS ?= 6
 SIGNOFF_JOBS ?= 12
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-mbist-netlist check-targets check-flat-timing test-checks \
   test-sim-mbist
 .PHONY: signoff signoff-1.0 signoff-lane signoff-top signoff-top-eco handoff
-signoff: signoff-top-eco
+signoff: top-power-sources-check signoff-top-eco top
 	$(MAKE) $(SIGNOFF_CHECKS) CHECK_LANE_STAGE=finish CHECK_TOP_STAGE=finish CHECK_LEVEL=eco
+	signoff run signoff/pss_top.toml -j $(SIGNOFF_JOBS)
 signoff-lane: lane lane-equiv check-floorplan test
 	signoff run signoff/pss_lane.toml -j $(SIGNOFF_LANE_JOBS)
 signoff-top-eco: top-eco signoff-lane
@@ -269,7 +271,7 @@ signoff-top-eco: top-eco signoff-lane
 # Release 1.0, the frozen top that the ECO starts from
 signoff-1.0: signoff-top
 	$(MAKE) $(SIGNOFF_CHECKS) CHECK_LANE_STAGE=finish CHECK_TOP_STAGE=finish
-signoff-top: top signoff-lane
+signoff-top: top top-power-sources-check signoff-lane
 	signoff run signoff/pss_top.toml -j $(SIGNOFF_JOBS)
 
 # Hand-off views: GDS, abstracts, timing models, netlists, parasitics, plain constraints, scan chains and the TAP
