@@ -236,13 +236,16 @@ Closure review
      - moderate
      - ``make signoff`` had never been seen to run whole from a clean
        checkout.
-     - The target runs both layouts, both sign-off runs and every project
-       check, orders the top's synthesis after the lane's views, and lets
-       the lane's run go beside the top's layout.
+     - The target builds the lane, the 1.0 top and the ECO, runs the
+       sign-off command on each and every project check on the ECO, orders
+       the top's synthesis after the lane's views and the ECO's edits after
+       the 1.0 top, and lets the lane's run go beside the top's layout.
      - ``runs/clean_signoff_1.rst`` (the first run from a clean checkout,
        stopped at the lane's record check); ``runs/clean_signoff_2.rst``
-       (the release run: SIGNOFF PASS at both levels and every project
-       check passed, from a clean checkout).
+       (the release run of 1.0: SIGNOFF PASS at both levels and every
+       project check passed, from a clean checkout);
+       ``runs/clean_signoff_4.rst`` (the release run of 1.1: SIGNOFF PASS
+       for the lane, the 1.0 top and the ECO, every project check passed).
 
 Hand-off review
 ---------------

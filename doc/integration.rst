@@ -242,9 +242,9 @@ The lanes carry no spare cells.
 Views and how to rebuild them
 -----------------------------
 
-``make signoff`` builds the lane, the 1.0 top and the 1.1 ECO from this repository and runs the
-sign-off command on each, and ``make handoff`` then writes every view into
-``build/handoff``:
+``make signoff`` builds the lane, the 1.0 top and the 1.1 ECO from this
+repository and runs the sign-off command on each, and ``make handoff`` then
+writes every view into ``build/handoff``:
 
 ===================================  =============================================
 File                                 Content

@@ -34,6 +34,8 @@ Run                       Level  Lane views      Stage reached    WNS ps    TNS 
 `top_eco_status_reset`_   top    lane            sign-off, pass   +14.9     0        +8.0     0         0      5,550.6
 `top_eco_status_reset`_   top    lane            ECO, finish      +17.7     0        +8.5     0         0      5,550.6
 `top_eco_status_reset`_   top    lane            sign-off, pass   +15.1     0        +8.0     0         0      5,550.6
+`clean_signoff_4`_        top    lane            sign-off, pass   +15.1     0        +8.0     0         0      5,550.6
+`clean_signoff_4`_        top    lane            sign-off, pass   +16.0     0        +9.9     0         0      5,459.1
 `lane_first_route`_       lane   n/a             sign-off, fail   +44.1     0        +10.3    0         0      3,380.2
 `lane_port_buffers`_      lane   n/a             sign-off, fail   +42.3     0        +10.5    0         0      3,431.8
 `lane_signoff`_           lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
@@ -41,6 +43,7 @@ Run                       Level  Lane views      Stage reached    WNS ps    TNS 
 `clean_signoff_3`_        lane   n/a             sign-off, pass   +41.8     0        +8.7     0         0      3,427.5
 `top_eco_start_nets`_     lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
 `top_eco_status_reset`_   lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
+`clean_signoff_4`_        lane   n/a             sign-off, pass   +43.8     0        +8.7     0         0      3,427.5
 ========================  =====  ==============  ===============  ========  =======  =======  ========  =====  =========
 
 .. _top_stub_route: top_stub_route.rst
@@ -58,6 +61,7 @@ Run                       Level  Lane views      Stage reached    WNS ps    TNS 
 .. _top_eco: top_eco.rst
 .. _top_eco_signoff: top_eco_signoff.rst
 .. _clean_signoff_3: clean_signoff_3.rst
+.. _clean_signoff_4: clean_signoff_4.rst
 .. _top_eco_mend: top_eco_mend.rst
 .. _top_eco_start_nets: top_eco_start_nets.rst
 .. _top_eco_status_reset: top_eco_status_reset.rst
@@ -107,6 +111,12 @@ layout is unchanged.
 (commit 3ef7f24): the lane passed, the ECO was open on electrical and on the
 rerouted-nets goal. Its lane row takes the lane's worst register setup slack
 from the flow's own extraction.
+
+``clean_signoff_4`` is the release run of 1.1 from a clean checkout
+(commit e42faa3), which signed off all three: its first top row is the ECO,
+its second the 1.0 top, and its lane row, like those before, repeats
+``lane_signoff``'s register setup slack, since the lane's layout is
+unchanged.
 
 Six records stand outside the table: ``drc_seeds.rst`` (the DRC deck and
 the mutants on other draws), ``first_synthesis.rst`` (cell counts
